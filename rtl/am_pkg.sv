@@ -10,7 +10,7 @@ package am_pkg;
   localparam int SS_BITS = 10;
   localparam int FINE_BITS = 6;
   localparam int TAG_BITS = 14;
-  localparam int ID_BITS = 11;
+  localparam int ID_BITS = $clog2(PATTERNS);
   localparam int LANE_BITS = 14;
   localparam int DEF_BITS = 64;
   localparam int TRACK_BITS = 128;

@@ -1,3 +1,7 @@
+// Pattern tile. Lane words wait in one queue per layer, six bin lookups turn them into
+// pattern IDs, and a crossbar of per-layer queues feeds four bitmap banks, which fire
+// roads into their own queues. The road port sends the roads event by event, each event
+// closed by its last word, and the configuration port loads the ten memories.
 module am_tile
   import am_pkg::*;
 (
@@ -30,5 +34,201 @@ module am_tile
   input  logic        scan_in,
   output logic        scan_out
 );
+
+  // reset register
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // lane input registers
+  logic [LAYERS-1:0]                 lane_valid;
+  logic [LAYERS-1:0][SS_BITS+1:0]    lane_word;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LAYERS; l++) begin
+      if (reset) begin
+        lane_valid[l] <= 1'b0;
+      end else begin
+        lane_valid[l] <= bc_lane[LANE_BITS*l + LANE_VALID];
+      end
+      lane_word[l] <= {bc_lane[LANE_BITS*l + LANE_LAST], bc_lane[LANE_BITS*l + LANE_EMPTY], bc_lane[LANE_BITS*l +: SS_BITS]};
+    end
+  end
+
+  // configuration port
+  logic                  config_busy;
+  logic [9:0]            memory_select;
+  logic                  memory_write;
+  logic [7:0]            memory_row;
+  logic [127:0]          memory_data;
+  logic [9:0][127:0]     memory_read_data;
+  logic [BANKS-1:0]      dropped;
+  logic                  road_sent;
+
+  tile_config u_config (
+    .clk              (clk),
+    .reset            (reset),
+    .cfg_valid        (cfg_valid),
+    .cfg_write        (cfg_write),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_rvalid       (cfg_rvalid),
+    .cfg_rdata        (cfg_rdata),
+    .busy             (config_busy),
+    .memory_select    (memory_select),
+    .memory_write     (memory_write),
+    .memory_row       (memory_row),
+    .memory_data      (memory_data),
+    .memory_read_data (memory_read_data),
+    .dropped          (dropped),
+    .road_sent        (road_sent)
+  );
+
+  // layer queues and lookups
+  logic [LAYERS-1:0]                      word_valid;
+  logic [LAYERS-1:0][SS_BITS+1:0]         word;
+  logic [LAYERS-1:0]                      word_pop;
+  logic [LAYERS-1:0][15:0]                layer_occupied;
+  logic [LAYERS-1:0][15:0]                layer_occupied_next;
+  logic [LAYERS-1:0][BANKS-1:0]           cross_push;
+  logic [LAYERS-1:0][BANKS-1:0][9:0]      cross_push_data;
+  logic [LAYERS-1:0][BANKS-1:0]           cross_room;
+  logic [BANKS-1:0][LAYERS-1:0]           cross_valid;
+  logic [BANKS-1:0][LAYERS-1:0][9:0]      cross_data;
+  logic [BANKS-1:0][LAYERS-1:0]           cross_pop;
+
+  for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+    tile_queue #(
+      .DEPTH (16),
+      .WIDTH (SS_BITS + 2)
+    ) u_queue (
+      .clk           (clk),
+      .reset         (reset),
+      .push          (lane_valid[l]),
+      .push_data     (lane_word[l]),
+      .pop           (word_pop[l]),
+      .head_valid    (word_valid[l]),
+      .head_data     (word[l]),
+      .occupied      (layer_occupied[l]),
+      .occupied_next (layer_occupied_next[l])
+    );
+
+    tile_lookup u_lookup (
+      .clk           (clk),
+      .reset         (reset),
+      .word_valid    (word_valid[l]),
+      .word          (word[l]),
+      .word_pop      (word_pop[l]),
+      .push          (cross_push[l]),
+      .push_data     (cross_push_data[l]),
+      .room          (cross_room[l]),
+      .config_busy   (config_busy),
+      .config_select (memory_select[l]),
+      .config_write  (memory_write),
+      .config_row    (memory_row),
+      .config_data   (memory_data),
+      .table_data    (memory_read_data[l])
+    );
+
+    // crossbar queues of this layer
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic [7:0] occupied;
+      logic [7:0] occupied_next;
+
+      tile_queue #(
+        .DEPTH (8),
+        .WIDTH (10)
+      ) u_cross (
+        .clk           (clk),
+        .reset         (reset),
+        .push          (cross_push[l][b]),
+        .push_data     (cross_push_data[l][b]),
+        .pop           (cross_pop[b][l]),
+        .head_valid    (cross_valid[b][l]),
+        .head_data     (cross_data[b][l]),
+        .occupied      (occupied),
+        .occupied_next (occupied_next)
+      );
+
+      assign cross_room[l][b] = !occupied[7];
+
+      logic unused_cross;
+      assign unused_cross = ^{occupied[6:0], occupied_next};
+    end
+  end
+
+  // bitmap banks
+  logic [15:0]                oldest;
+  logic [BANKS-1:0]           bank_road_valid;
+  logic [BANKS-1:0][8:0]      bank_road_id;
+  logic [BANKS-1:0][5:0]      bank_road_mask;
+  logic [BANKS-1:0]           bank_road_parity;
+  logic [BANKS-1:0]           bank_road_pop;
+  logic [BANKS-1:0]           bank_passed;
+  logic [BANKS-1:0]           bank_clearing;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bitmap
+    tile_bank u_bank (
+      .clk         (clk),
+      .reset       (reset),
+      .head_valid  (cross_valid[b]),
+      .head_data   (cross_data[b]),
+      .head_pop    (cross_pop[b]),
+      .oldest      (oldest),
+      .road_valid  (bank_road_valid[b]),
+      .road_id     (bank_road_id[b]),
+      .road_mask   (bank_road_mask[b]),
+      .road_parity (bank_road_parity[b]),
+      .road_pop    (bank_road_pop[b]),
+      .passed      (bank_passed[b]),
+      .clearing    (bank_clearing[b]),
+      .dropped     (dropped[b])
+    );
+  end
+
+  // stop bits
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LAYERS; l++) begin
+      bc_stop[l] <= reset || (|bank_clearing) || layer_occupied_next[l][7];
+    end
+  end
+
+  // road port
+  tile_road u_road (
+    .clk             (clk),
+    .reset           (reset),
+    .bank_valid      (bank_road_valid),
+    .bank_id         (bank_road_id),
+    .bank_mask       (bank_road_mask),
+    .bank_parity     (bank_road_parity),
+    .bank_passed     (bank_passed),
+    .bank_pop        (bank_road_pop),
+    .oldest          (oldest),
+    .config_busy     (config_busy),
+    .config_select   (memory_select[9:6]),
+    .config_write    (memory_write),
+    .config_row      (memory_row),
+    .config_data     (memory_data),
+    .definition_data (memory_read_data[9:6]),
+    .road_valid      (road_valid),
+    .road_last       (road_last),
+    .road_parity     (road_parity),
+    .road_pattern    (road_pattern),
+    .road_mask       (road_mask),
+    .road_definition (road_definition),
+    .road_ready      (road_ready),
+    .road_sent       (road_sent)
+  );
+
+  // scan is stitched after synthesis
+  assign scan_out = 1'b0;
+
+  logic unused_scan;
+  assign unused_scan = scan_en ^ scan_in;
+
+  logic unused_layer;
+  assign unused_layer = ^layer_occupied;
 
 endmodule
