@@ -1,0 +1,63 @@
+// Small register queue with the head word readable in the same cycle
+module fitter_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic                       empty,
+  output logic                       full,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH+1);
+
+  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  // pointers and fill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  assign head = entries[read_pointer];
+  assign empty = count == '0;
+  assign full = count == COUNT_BITS'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full && !pop)) else $error("push into a full queue");
+      assert (!(pop && empty)) else $error("pop from an empty queue");
+    end
+  end
+
+endmodule

@@ -1,0 +1,87 @@
+// Hit store: six layer stores, the tag of each half and the lookup handshake
+module hit_store
+  import am_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_n,
+
+  // broadcast from station S2
+  input  logic [83:0]  lane,
+  input  logic [49:0]  side,
+  output logic [5:0]   stop,
+
+  // fitter side
+  output logic [1:0]   half_complete,
+  output logic [27:0]  half_tag,
+  input  logic         lookup_valid,
+  input  logic         lookup_parity,
+  input  logic [59:0]  lookup_ss,
+  output logic         result_valid,
+  output logic [23:0]  result_count,
+  output logic [287:0] result_fine,
+  input  logic         release_valid,
+  input  logic         release_parity,
+
+  // capacity drops, one bit per layer
+  output logic [5:0]   drop
+);
+
+  logic [1:0] end_of_event [LAYERS];
+  logic [5:0] lane_valid;
+  logic [5:0] lane_parity;
+  logic [3:0] lookup_stage;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+    assign lane_valid[layer] = lane[LANE_BITS*layer+LANE_VALID];
+    assign lane_parity[layer] = lane[LANE_BITS*layer+LANE_PARITY];
+
+    hit_store_layer u_layer (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .word_valid    (lane_valid[layer]),
+      .word_ss       (lane[LANE_BITS*layer +: SS_BITS]),
+      .word_fine     (side[FINE_BITS*layer +: FINE_BITS]),
+      .word_empty    (lane[LANE_BITS*layer+LANE_EMPTY]),
+      .word_last     (lane[LANE_BITS*layer+LANE_LAST]),
+      .word_parity   (lane_parity[layer]),
+      .stop          (stop[layer]),
+      .lookup_valid  (lookup_valid),
+      .lookup_parity (lookup_parity),
+      .lookup_ss     (lookup_ss[SS_BITS*layer +: SS_BITS]),
+      .result_count  (result_count[4*layer +: 4]),
+      .result_fine   (result_fine[48*layer +: 48]),
+      .release_valid (release_valid),
+      .release_parity(release_parity),
+      .end_of_event  (end_of_event[layer]),
+      .drop          (drop[layer])
+    );
+  end
+
+  // half state
+  always_comb begin
+    half_complete = 2'b11;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      half_complete = half_complete & end_of_event[layer];
+    end
+  end
+
+  // Every valid lane in one cycle belongs to the same event, so any of them
+  // gives the parity that the tag belongs to.
+  always_ff @(posedge clk) begin
+    if (|lane_valid) begin
+      half_tag[TAG_BITS*(|(lane_valid & lane_parity)) +: TAG_BITS] <= side[49:36];
+    end
+  end
+
+  // lookup answer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_stage <= '0;
+    end else begin
+      lookup_stage <= {lookup_stage[2:0], lookup_valid};
+    end
+  end
+
+  assign result_valid = lookup_stage[3];
+
+endmodule

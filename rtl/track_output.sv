@@ -1,0 +1,52 @@
+// Track output stage in the top strip, with registered counting pulses
+module track_output
+  import am_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         port_reset_n,
+
+  // from the fitter
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  output logic         in_ready,
+
+  // track port
+  output logic         track_valid,
+  output logic [127:0] track_data,
+  input  logic         track_ready,
+
+  // one pulse per word sent
+  output logic         track_sent,
+  output logic         end_sent
+);
+
+  logic out_valid;
+
+  // masked by the port reset until the output register has seen a clock edge
+  assign track_valid = out_valid && port_reset_n;
+
+  skid_buffer #(
+    .WIDTH(TRACK_BITS)
+  ) u_skid (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .in_valid (in_valid),
+    .in_data  (in_data),
+    .in_ready (in_ready),
+    .out_valid(out_valid),
+    .out_data (track_data),
+    .out_ready(track_ready)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      track_sent <= 1'b0;
+      end_sent <= 1'b0;
+    end else begin
+      track_sent <= track_valid && track_ready && !track_data[TRACK_END];
+      end_sent <= track_valid && track_ready && track_data[TRACK_END];
+    end
+  end
+
+endmodule
