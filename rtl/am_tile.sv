@@ -70,6 +70,7 @@ module am_tile
   tile_config u_config (
     .clk              (clk),
     .reset            (reset),
+    .port_reset       (!rst_n),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

@@ -2,9 +2,10 @@
 // the current event is complete, each road looks up its six superstrips in the hit store.
 // Up to two looked-up roads wait while the sequencer runs the current one, one constants
 // row a cycle, six rows a combination, through the multiply-accumulate and chi-square
-// pipelines. The best combination of a road becomes a track, and an end-of-event token
-// follows the last road of the event down the same pipeline, so tracks and the end word
-// leave in order while the next event is already being looked up.
+// pipelines. The best combination of a road becomes a track. The end-of-event token rides
+// on the last row of the event's last road, or takes an issue cycle of its own when no road
+// of the event is left in the sequencer, so tracks and the end word leave in order while the
+// next event is already being looked up and fitted.
 module fitter
   import am_pkg::*;
 (
@@ -397,6 +398,8 @@ module fitter
   logic             final_combination;
   logic             road_finishing;
   logic             take;
+  logic             end_ride;
+  logic             road_end;
   logic             credit_free;
   logic [5:0][15:0] coordinate;
   track_label_t       label_in;
@@ -425,7 +428,18 @@ module fitter
   assign road_finishing = issue
                        && (road.end_of_event || (row_index == 3'(LAST_ROW) && final_combination));
   assign take = !record_empty && credit_free && (!fitting || road_finishing);
-  assign record_pop = take;
+
+  // An end token behind the road in the sequencer is popped at once and marks that road's
+  // last row, so the event boundary costs no issue cycle. The road's own final issue cycle
+  // is left to take, because the next road may need the pop then.
+  assign end_ride = !record_empty
+                 && record_head.fit.end_of_event
+                 && credit_free
+                 && fitting
+                 && !road.end_of_event
+                 && !road_end
+                 && !road_finishing;
+  assign record_pop = take || end_ride;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -434,6 +448,16 @@ module fitter
       fitting <= 1'b1;
     end else if (road_finishing) begin
       fitting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      road_end <= 1'b0;
+    end else if (take) begin
+      road_end <= 1'b0;
+    end else if (end_ride) begin
+      road_end <= 1'b1;
     end
   end
 
@@ -461,7 +485,7 @@ module fitter
 
   assign issue_slot = '{
     row: issue && !road.end_of_event,
-    end_of_event: issue && road.end_of_event,
+    end_of_event: road_finishing && (road.end_of_event || road_end),
     index: row_index,
     first: combination == '0,
     last: final_combination
@@ -525,6 +549,7 @@ module fitter
   logic [4:0][15:0] best_parameter;
   logic             combination_done;
   logic             road_done;
+  logic             end_waiting;
   logic             end_done;
 
   assign combination_done = slot[9].row && slot[9].index == 3'(LAST_ROW);
@@ -536,13 +561,17 @@ module fitter
     end
   end
 
+  // The end word waits one cycle more than a track, so that a token riding on a road's
+  // last row leaves behind that road's track and never meets it at the output queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       road_done <= 1'b0;
+      end_waiting <= 1'b0;
       end_done <= 1'b0;
     end else begin
       road_done <= combination_done && slot[9].last;
-      end_done <= slot[9].end_of_event;
+      end_waiting <= slot[9].end_of_event;
+      end_done <= end_waiting;
     end
   end
 
@@ -561,7 +590,7 @@ module fitter
   ) u_label_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (take),
+    .push      (take || end_ride),
     .push_data (label_in),
     .pop       (label_pop),
     .head      (label_head),
@@ -630,7 +659,7 @@ module fitter
   assign out_valid = !output_empty;
   assign output_pop = out_valid && out_ready;
 
-  // A road or end token takes a credit when the sequencer takes it and gives it back when
+  // A road or end token takes a credit when it leaves the record queue and gives it back when
   // its word leaves or its track is rejected, so the output queue never overflows and the
   // pipeline never has to stall on out_ready.
   localparam int CREDIT_BITS = $clog2(OUTPUT_DEPTH+1);
@@ -644,7 +673,7 @@ module fitter
       credits_used <= '0;
     end else begin
       credits_used <= credits_used
-                    + CREDIT_BITS'(take)
+                    + CREDIT_BITS'(take || end_ride)
                     - CREDIT_BITS'(output_pop)
                     - CREDIT_BITS'(track_reject);
     end

@@ -6,6 +6,7 @@ module tile_config
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  port_reset,
 
   // command port
   input  logic                  cfg_valid,
@@ -40,8 +41,10 @@ module tile_config
   // decoded ahead of the command register, so that it leaves a register directly.
   logic command_access;
 
+  // The command register follows the reset pin rather than the reset register, so a
+  // command in the first cycle after reset is taken.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       command_valid <= 1'b0;
       command_access <= 1'b0;
     end else begin
