@@ -1,0 +1,9 @@
+# laypnr additions to the layout stages (see run_hook in flow/common/setup.tcl)
+
+# Timing, repair and reports read as sign-off will. Repair may also spend more area
+# for time than by default, which stopped setup repair while long wires still ran on
+# small drivers.
+proc hook_constraints {} {
+    set_signoff_aim
+    set_opt_config -area_per_period 20
+}
