@@ -125,7 +125,10 @@ Bits       Field
 =========  ===================================================================
 
 Constants and tile memories use the same staging rule as the tile: words 0 to 2 are
-staged and word 3 writes the row. Each APB transfer waits for its result, so a read
+staged and word 3 writes the row. Each tile has one staging register shared by all its
+memory codes, and a write to every tile sets every tile's. The constants memory has a
+staging register of its own. ``CTRL.clear`` zeroes the ten memories of every tile and
+the constants memory, and leaves ``THRESHOLD`` and the counters alone. Each APB transfer waits for its result, so a read
 returns the memory's contents at the time of the transfer.
 
 ``apb_pslverr`` is set, and the transfer has no effect, for a write to a memory or to

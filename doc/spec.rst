@@ -101,7 +101,7 @@ Input registers and layer queues
   queue of 16 words. ``bc_stop[layer]`` is a register that is set while that queue
   holds 8 or more words. At most 8 words can still arrive after the stop is raised
   (see the stop path under Broadcast), so a queue never overflows. ``bc_stop`` is also
-  set on every layer during reset and during the bitmap clear.
+  set on every layer from the first clock edge in reset and during the bitmap clear.
 
 Bin lookup (one per layer)
   The lookup takes one word at a time from its layer queue. A word with ``empty`` set
@@ -200,14 +200,16 @@ Ingress (bottom strip)
 
   1. The event can start when the hit-store half of its parity is free, when every
      layer has finished the previous event, and when every layer has a word waiting.
-  2. If the six waiting words do not carry one tag, every word whose tag is older than
-     the newest of them is discarded and counted as a tag error, until all six agree.
+  2. If the six waiting words do not carry one tag, the newest tag is the one that no
+     other waiting tag is newer than. Every layer whose waiting word is older loses that
+     word, counted as one tag error, and the comparison repeats with the next words
+     until all six agree. Tags exactly 8,192 apart are outside the specification.
   3. The six layers then stream their words independently until each has passed its
      word with ``last``.
 
   A word whose tag differs from the event's tag in the middle of an event ends that
   layer's event: the ingress sends a word with ``empty`` and ``last`` in its place, counts
-  a tag error, and keeps the word for the next event. After a reset the first event may
+  one tag error, and keeps the word for the next event. After a reset the first event may
   therefore be incomplete on some layers, and the layers realign without help from the
   link.
 
@@ -246,8 +248,10 @@ Hit store (band)
   input queue of 16 words and raises its stop bit at 8.
 
   The capacity of one layer in one event is 128 superstrips and 8 hits per superstrip.
-  A hit beyond it is dropped and counted in ``HIT_DROPS``, because stopping there would
-  hang the ingress. The end of event is stored as a flag per layer and half, and the
+  A hit to a superstrip that already holds eight hits, or to a new superstrip when 128
+  are stored, is dropped and counted in ``HIT_DROPS``; later hits to stored superstrips
+  are still kept. Dropping is chosen because stopping there would hang
+  the ingress. The end of event is stored as a flag per layer and half, and the
   14-bit tag per half.
 
 Road merge (spine and band)
@@ -310,18 +314,26 @@ Loader rules
 The pattern loader is software (the reference model has one). It assigns the IDs,
 builds the bin tables, and refuses a pattern bank that breaks these rules:
 
-* A pattern's entry on layer l goes into the chain of its superstrip's bin, which starts
-  at the home row. Entries fill the home row first, then rows reached by links. A link
-  goes to a row whose count is below nine, searching forward from row + 1, and the
-  offset stays under 128.
+* Bins are built in order of (home row, tag), and each bin's IDs in ascending order.
+  An entry goes at the end of its bin's chain, which starts at the home row: it fills
+  the current row, follows an existing link, or else links to the first row after the
+  current one with fewer than nine entries, at an offset of 1 to 127. A row has one
+  link, so chains of different bins can merge.
 * Every row holds at most three IDs of one bank, counting all entries whatever their
   tag.
 * IDs are numbered so that patterns that share superstrips on several layers spread
-  over the banks. The loader groups patterns by their superstrips on layers 0 to 4 and
-  gives the members of a group consecutive IDs, so that nine similar patterns take at
-  most three of one bank. The bank that takes the third of a group rotates from group
-  to group, not from layer to layer, because similar patterns share rows on every layer.
-* A chain is at most four rows long.
+  over the banks. The loader groups patterns by their superstrips on layers 0 to 4,
+  larger groups first and ties in order of first appearance, and gives the members of
+  a group consecutive IDs from 0 with no gaps. Nine similar patterns then take at most
+  three IDs of one bank, and the bank that takes three is the bank of the group's first
+  ID, so it moves on by one from one nine-member group to the next rather than from
+  layer to layer, because similar patterns share rows on every layer.
+* A chain is at most four rows long, counted from every used bin's home row to the end
+  of its list.
+
+The rules are checked on the finished tables, and the loader refuses a bank that breaks
+one rather than search for another layout. A row with a count above nine, or a chain
+that loops, is undefined.
 
 Throughput
 ----------

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it:
+area and pin counts against the floorplan, budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Each row below is a case that
+broke the plan, with the fix the specification now carries and the test or run that
+covers it. Rows R1 to R8 come from the first pass over the plan, rows S1 to S6 from a
+second pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Overflow entries sit in other bins' home rows, and the 2-bit tag only separates
+       the four superstrips of one home row. A hit on a superstrip whose home row holds
+       another bin's spilled entries with the same tag sets false layer bits, and a
+       pattern with four true layers can fire.
+     - serious
+     - Dense packing stays (2,048 entries in 2,304 slots leave no room for exclusive
+       rows). The tile fires a superset of the true roads; the fitter reads every layer
+       from the hit store and drops, and counts, a road with fewer than five layers
+       holding hits. False bits only add, so no true road is lost.
+     - Engine case ``alias`` (false road fired, dropped, counted in ``FIT_DROPS``) and
+       the model's track comparison in every engine run.
+   * - R2
+     - Roads fire while their event is still arriving. A fitter that fits at once
+       misses later hits; one that waits stalls the road ports, the banks fill,
+       ``bc_stop`` halts the ingress, the event never completes and the engine
+       deadlocks.
+     - serious
+     - Fired roads wait in per-bank road queues as ID, mask and parity and read their
+       definition on the way out. The fitter starts an event only when its end of
+       event is stored on all six layers, and the merge passes only that event's
+       words.
+     - Engine case ``late`` (a late hit completes a fit after the road fired), tile
+       case ``queue``, and the watchdog in every run.
+   * - R3
+     - 2-bit slot tags repeat every four events, the idle-cycle scrub cannot sweep 64
+       words in time, and register files start with random words after reset or scan.
+       A slot with stale layers then fires on one hit.
+     - serious
+     - Each bitmap word holds a 16-bit event tag; a word with another tag reads as
+       empty. Each bank clears its 64 words after reset and when its event count
+       wraps. No scrub.
+     - Tile runs ``clear`` and ``wrap`` (65,536 events), the engine's reset runs from a
+       random start, and mutants on the tag compare.
+   * - R4
+     - Every track carries the 14-bit event tag, but only parity travels up the spine.
+     - moderate
+     - The tag travels with the fine coordinates to the hit store and is kept per half.
+     - Engine case ``tags`` and the track comparison with varying tags.
+   * - R5
+     - Nine IDs in a row put at least three into one bank, and random numbering gives
+       the busiest bank 17.4 cycles per 16-cycle hit slot.
+     - moderate
+     - The loader keeps a row to three IDs of one bank with rotation, and each bank
+       passes event boundaries on its own.
+     - Figure ``hit_cycles`` (limit 16) on the nominal workload, ``bitmap_updates``
+       (limit 4.0) on the tile's stress run, and the loader's refusal test.
+   * - R6
+     - Six multiply-accumulates for six cycles give 36 products, all taken by the five
+       parameters and the constraint; chi-square would need a seventh cycle.
+     - moderate
+     - A separate squarer follows the accumulator.
+     - Figure ``fit_cycles`` (limit 6) on the fitter-saturating run.
+   * - R7
+     - A tile 146 um tall is 540.74 rows, so copies' pins fall off the top's M4 and M6
+       tracks by different amounts.
+     - moderate
+     - Tile height is a multiple of 8.64 um and width of 1.728 um, and every tile origin
+       sits on that grid.
+     - Floorplan check (pins on track in both orientations) and the top's router DRC
+       count.
+   * - R8
+     - The clock enters at the bottom, about 770 um from the track register, which
+       looked like a miss of the 370 ps output budget.
+     - none
+     - Port budgets count from the mean clock arrival at the registers, not from the
+       pin. The hit and track port registers must lie within 30 ps of the mean.
+     - Sign-off port budgets and port skew, and the flat timing script.
+   * - S1
+     - The fitter is on event e. In one tile, bank 0 has fired a road of e+1 while
+       bank 1 still holds a road of e. The tile's arbiter puts the e+1 road on the
+       port, the merge refuses it, and bank 1's road can never leave, so the tile never
+       ends e and the engine hangs.
+     - serious
+     - The tile's arbiter grants only roads of its oldest unfinished event and sends
+       that event's ``last`` word before any road of the next.
+     - Tile run ``queue`` with the road port held and banks out of step.
+   * - S2
+     - A burst of 40 hits on one layer needs 80 or more directory cycles, but only
+       tiles could stop the ingress, so the hit store's queue overflows and hits are
+       lost.
+     - serious
+     - The hit store has a stop bit per layer back to the ingress, with queue room for
+       the words in flight. A half that runs out of capacity drops and counts hits,
+       since stopping there would hang.
+     - Engine case ``burst``.
+   * - S3
+     - ``track_ready`` held low stalls the fitter on e while e+1 arrives, a bank's road
+       queue fills with roads of e, and a true road of e+1 is dropped. Results then
+       depend on output timing.
+     - serious
+     - A full road queue that holds a road of an earlier event stalls its bank instead
+       of dropping, so the stall reaches ``hit_ready``. A queue full of its own
+       event's roads still drops, and 16 roads per bank and event is the specified
+       limit.
+     - Engine runs with ``track_ready`` low for long stretches, compared with the same
+       expected tracks.
+   * - S4
+     - After a reset in mid-traffic one layer is an event ahead of another, and the
+       plan's tag check has no action, so later events mix hits of two events.
+     - serious
+     - The ingress admits an event only when all six waiting words carry one tag,
+       discards older words and counts them, and cuts a layer's event short when a
+       word with another tag arrives in mid-event.
+     - Engine runs ``tags`` and the reset runs.
+   * - S5
+     - The track word has no empty flag, so a closing word for an event without tracks
+       reads as a real track, and the end flag on the last real track is ambiguous.
+     - moderate
+     - Every event ends with a separate end-of-event word with ``missing`` = 7; real
+       tracks never set the end bit.
+     - Track comparison in every engine run, including events without tracks.
+   * - S6
+     - Similar patterns share their superstrips on five layers, so the bank that takes
+       three of them does so on every layer and cannot rotate by layer: 17 or 18
+       cycles against 16.
+     - moderate
+     - The loader groups similar patterns on consecutive IDs and rotates the bank that
+       takes three between groups.
+     - Tile case ``similar`` and similar groups in the nominal workload.

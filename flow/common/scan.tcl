@@ -1,0 +1,114 @@
+# Scan insertion by odb: flop swap after the floorplan, one chain stitched by location
+# after global placement. ASAP7's scan flop has only QN, so the chain inverts at every stage.
+
+proc scan_twin_name {master_name} {
+    if {[regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> size library]} {
+        return SDFH${size}_$library
+    }
+    return ""
+}
+
+proc port_net {block port} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "no port $port" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc swap_scan_flops {enable_port} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [port_net $block $enable_port]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[scan_twin_name [[$inst getMaster] getName]] ne ""} { lappend flops $inst }
+    }
+    foreach inst $flops {
+        set twin [$db findMaster [scan_twin_name [[$inst getMaster] getName]]]
+        if {$twin eq "NULL"} { error "no scan twin for [[$inst getMaster] getName]" }
+        set name [$inst getName]
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend connections [[$iterm getMTerm] getName] $net }
+        }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $twin $name]
+        foreach {pin net} $connections { [$scan_flop findITerm $pin] connect $net }
+        [$scan_flop findITerm SE] connect $enable
+    }
+    return [llength $flops]
+}
+
+# Serpentine order in horizontal bands, starting at the band nearest the scan input
+# and using an even number of bands, so that the chain ends on the side where it began.
+proc stitch_scan_chain {in_port out_port {band_height 10.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {![$inst isPlaced]} { error "[$inst getName] is not placed" }
+            set box [$inst getBBox]
+            lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+    }
+    if {![llength $flops]} { error "no scan flop to stitch" }
+    set die [$block getDieArea]
+    set height [expr {[$die dy] / double($dbu)}]
+    set bands [expr {int(ceil($height / $band_height))}]
+    if {$bands % 2} { incr bands }
+    set band_height [expr {$height / $bands}]
+    set input_box [[lindex [[$block findBTerm $in_port] getBPins] 0] getBBox]
+    set from_north [expr {[$input_box yMin] / double($dbu) > $height / 2}]
+    set from_east [expr {[$input_box xMin] / double($dbu) > [$die dx] / 2.0 / $dbu}]
+
+    set members [dict create]
+    foreach flop $flops {
+        set row [expr {min($bands - 1, int([lindex $flop 2] / $band_height))}]
+        dict lappend members $row $flop
+    }
+    set ordered {}
+    for {set band 0} {$band < $bands} {incr band} {
+        set row [expr {$from_north ? $bands - 1 - $band : $band}]
+        if {![dict exists $members $row]} continue
+        set direction [expr {($band % 2 == 0) == $from_east ? "-decreasing" : "-increasing"}]
+        lappend ordered {*}[lsort -real -index 1 $direction [dict get $members $row]]
+    }
+    if {[llength $ordered] != [llength $flops]} { error "chain order lost flops" }
+
+    set previous [port_net $block $in_port]
+    set count 0
+    foreach flop $ordered {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_$count"]
+            $output connect $previous
+        }
+        incr count
+    }
+
+    # the scan output leaves its tie cell for the last flop
+    set out_bterm [$block findBTerm $out_port]
+    set old [$out_bterm getNet]
+    if {$old ne "NULL"} {
+        $out_bterm disconnect
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    }
+    $out_bterm connect $previous
+    return $count
+}

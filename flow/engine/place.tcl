@@ -1,0 +1,86 @@
+# am_engine placement: the top's cells in strips, spine, channels and band, scan chains 8 and 9, repair
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+load_stage 2_floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+global_placement -density $placement_density -pad_left 1 -pad_right 1
+
+# Scan chains
+# Each domain gets its own chain, ordered in a serpentine over bands of 20 um
+# from the bottom edge, where both scan ports sit, up and back down again.
+proc stitch_domain {clock in_port out_port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+    }
+    if {![llength $flops]} { error "no scan flop on $clock" }
+    set band_height 20.0
+    set ordered {}
+    foreach flop [lsort -real -index 2 $flops] {
+        set band [expr {int([lindex $flop 2] / $band_height)}]
+        dict lappend bands $band $flop
+    }
+    set bands_in_order [lsort -integer [dict keys $bands]]
+    set going_up {}
+    set coming_down {}
+    foreach band $bands_in_order {
+        set members [lsort -real -index 1 [dict get $bands $band]]
+        set half [expr {[llength $members] / 2}]
+        lappend going_up {*}[lrange $members 0 [expr {$half - 1}]]
+        set coming_down [concat [lreverse [lrange $members $half end]] $coming_down]
+    }
+    set ordered [concat $going_up $coming_down]
+
+    set previous [port_net $block $in_port]
+    set count 0
+    foreach flop $ordered {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_${clock}_$count"]
+            [$inst findITerm QN] connect $previous
+        }
+        incr count
+    }
+    set out_bterm [$block findBTerm $out_port]
+    set old [$out_bterm getNet]
+    if {$old ne "NULL"} {
+        $out_bterm disconnect
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    }
+    $out_bterm connect $previous
+    return $count
+}
+
+set core_length [stitch_domain clk "scan_in\[$core_chain\]" "scan_out\[$core_chain\]"]
+set apb_length [stitch_domain apb_pclk "scan_in\[$apb_chain\]" "scan_out\[$apb_chain\]"]
+puts "scan chain $core_chain: $core_length flops, chain $apb_chain: $apb_length flops"
+set report [open $results/reports/scan_chains.txt w]
+puts $report "chain $core_chain clk $core_length\nchain $apb_chain apb_pclk $apb_length"
+close $report
+
+# Repair and legalisation
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,33 @@
+# am_tile clock tree and repair behind it
+
+source flow/common/setup.tcl
+source flow/common/clock.tcl
+load_stage 3_place
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# tree, with clock wires estimated on M5 as behind it (see load_stage)
+set_wire_rc -clock -layer M5
+set detached [detach_memory_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+set attached [attach_memory_clocks $detached clk $memory_clock_buffer $memory_clock_levels]
+global_connect
+puts "memory clock pins on the register tree: $attached"
+detailed_placement
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# repair behind the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $results/reports/4_cts_skew.txt
+report_stage 4_cts
+save_stage 4_cts

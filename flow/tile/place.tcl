@@ -1,0 +1,28 @@
+# am_tile placement: global placement, scan chain, repair and detailed placement
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+load_stage 2_floorplan
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# global placement
+global_placement -timing_driven -density $placement_density
+set chain_length [stitch_scan_chain scan_in scan_out]
+puts "scan chain of $chain_length flops"
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# timing repair before the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place

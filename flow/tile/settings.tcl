@@ -1,0 +1,47 @@
+# am_tile layout settings (um)
+
+# outline: 122 x 1.728 by 17 x 8.64, so that copies placed on that grid share the top's tracks
+set die_width [expr {122 * 1.728}]
+set die_height [expr {17 * 8.64}]
+set site asap7sc7p5t
+set utilization_target 0.62
+
+# memories
+set pin_channel 4.32
+# Backs of neighbouring pairs stay apart by more than the M4 spacing of their obstructions.
+set pair_gap 0.2
+set clock_strip 2.16
+set macro_halo 1.08
+set bitmap_pitch 30.24
+
+# pins
+set pin_layers {M4 M6}
+set pin_step 0.384
+set pin_group_gap 2.16
+
+# scan enable budget while the flow times it free (the functional mode holds it at 0)
+set scan_enable_delay 444
+set scan_enable_cycles 13
+
+# routing and cells
+set min_layer M2
+set max_layer M6
+set clock_min_layer M4
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# The 256x128 clock pins lie 80 um from the logic, at the top of the memory row. Their
+# buffers hang two levels above the leaves: the long wire and the buffer then bring
+# them in somewhat ahead of the flops, which eases hold at their 50 ps inputs.
+set memory_clock_buffer BUFx12_ASAP7_75t_R
+set memory_clock_levels {fakeram_256x128 2 fakeregfile_64x64 1}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# fill and decap cells of every Vt, since each row piece takes the implant of its neighbours
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+set placement_density 0.70
+set hold_margin 10
+set setup_margin 0
+set routing_adjustment 0.25
