@@ -96,4 +96,53 @@ clean-tile:
 cases:
 	python3 model/gen_cases.py
 
+# final check of each level's last stage: extracted slack, constraints, placement,
+# supplies, routing and router violations, against signoff/pending
+final-check-tile: $(TILE_DIR)/5_route.odb flow/common/final_check.tcl
+	$(call run_stage,flow/common/final_check.tcl,$(TILE_DIR)/logs/final_check.log,$(TILE_STAGE_ENV) CHECK_STAGE=5_route)
+	python3 flow/check_flow.py --design am_tile --log $(TILE_DIR)/logs/final_check.log --drc $(TILE_DIR)/reports/5_route_drc.rpt
+
+# continuous integration: the README's test command
+SIGNOFF_CI := $(BUILD)/signoff/ci
+CI_CORES ?= 4
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-bench:
+	signoff run signoff/am_tile.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_CI)/am_tile
+	signoff run signoff/am_engine.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_CI)/am_engine
+
+ci-tile:
+	$(MAKE) route-tile views-tile gds-tile
+	$(MAKE) final-check-tile
+	signoff run signoff/am_tile.toml --early $(TILE_DIR)/3_place.def --out $(SIGNOFF_CI)/am_tile.early
+
+ci-engine: ci-tile
+	$(MAKE) engine
+	$(MAKE) final-check-engine
+	signoff run signoff/am_engine.toml --early $(ENGINE_DIR)/3_place.def --out $(SIGNOFF_CI)/am_engine.early
+	$(MAKE) check-floorplan check-floorplan-fails check-flow-fails
+
+# the flow check must see a bad report fail
+check-flow-fails:
+	@if python3 flow/check_flow.py --design am_tile --log tests/cases/flow_check_bad.log \
+	  --drc tests/cases/flow_check_bad.drc --pending /dev/null; then \
+	  echo "check_flow.py passed a bad report"; exit 1; \
+	else echo "check_flow.py failed the bad report as it should"; fi
+
+ci: ci-model ci-bench ci-engine
+
 include flow/engine.mk
+
+# The engine is checked at its last stage; until it routes, that is placement.
+ENGINE_CHECK_STAGE ?= 3_place
+ENGINE_CHECK_ENV = DESIGN=am_engine RESULTS=$(ENGINE_DIR) NETLIST=$(ENGINE_NETLIST) SDC_FUNC=$(ENGINE_SDC) \
+  SDC_SHIFT=$(ENGINE_SHIFT_SDC) SETTINGS=flow/engine/settings.tcl BLOCK_LEFS=$(ENGINE_TILE_LEF) \
+  BLOCK_SLOW_LIBS="$(ENGINE_TILE_SLOW_LIBS)" BLOCK_FAST_LIBS="$(ENGINE_TILE_FAST_LIBS)" CHECK_STAGE=$(ENGINE_CHECK_STAGE)
+final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_check.tcl
+	$(call run_stage,flow/common/final_check.tcl,$(ENGINE_DIR)/logs/final_check.log,$(ENGINE_CHECK_ENV))
+	python3 flow/check_flow.py --design am_engine --log $(ENGINE_DIR)/logs/final_check.log \
+	  $(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),--placed-only,--drc $(ENGINE_DIR)/reports/5_route_drc.rpt)
+
+.PHONY: final-check-tile final-check-engine ci ci-model ci-bench ci-tile ci-engine check-flow-fails

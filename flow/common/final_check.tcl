@@ -1,0 +1,87 @@
+# Final check of a level's last database: extracted slack in the functional mode at
+# both corners, unconstrained endpoints, placement, macros, supplies and routing.
+# Each figure is printed as "CHECK name value" for flow/check_flow.py.
+
+source flow/common/setup.tcl
+set stage $::env(CHECK_STAGE)
+
+read_kit
+read_db $results/$stage.odb
+set block [ord::get_db_block]
+
+# placement and macros
+set placement_errors 0
+if {[catch {check_placement -verbose} message]} {
+    puts $message
+    set placement_errors 1
+}
+puts "CHECK placement_errors $placement_errors"
+
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set macro_errors 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isPlaced]
+        || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        puts "macro outside the die or unplaced: [$inst getName]"
+        incr macro_errors
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            puts "macros overlap: [[lindex $macros $i] getName] [[lindex $macros $j] getName]"
+            incr macro_errors
+        }
+    }
+}
+puts "CHECK macro_errors $macro_errors"
+
+# supplies: every power and ground pin of every instance on a net
+set unconnected_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected_supply
+            if {$unconnected_supply <= 10} { puts "unconnected supply pin: [$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+}
+puts "CHECK unconnected_supply $unconnected_supply"
+
+# routing: every signal net with two or more pins carries wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+        if {$unrouted <= 10} { puts "unrouted net: [$net getName]" }
+    }
+}
+puts "CHECK unrouted_nets $unrouted"
+
+# timing on extracted parasitics, functional mode as signed off
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/$stage.check.spef
+foreach corner {slow fast} { read_spef -corner $corner $results/$stage.check.spef }
+
+puts "CHECK_SETUP_BEGIN"
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+puts "CHECK_SETUP_END"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/reports/$stage.final_setup.txt
+report_checks -path_delay min -group_path_count 5 > $results/reports/$stage.final_hold.txt
+puts [format "CHECK setup_wns_ps %.1f" [expr {1e12 * min(0, [sta::worst_slack_cmd max])}]]
+puts [format "CHECK setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts [format "CHECK hold_wns_ps %.1f" [expr {1e12 * min(0, [sta::worst_slack_cmd min])}]]

@@ -1,0 +1,2 @@
+violation type: Short
+  srcs: net1 net2
