@@ -42,7 +42,8 @@ Tile ports
 ----------
 
 All tile ports are synchronous to ``clk``, and every one is registered inside the tile
-on both inputs and outputs.
+except ``road_ready``, which steers the load enables of the road output queue directly
+because a registered ready would send words twice.
 
 ==================  ======  =====  ===========================================
 Port                Dir     Bits   Meaning
@@ -82,11 +83,13 @@ memory       Command
 6 to 9       definition memory of bank 0 to 3
 14           write: clear all ten memories to zero (done within 260 cycles; other
              commands are not sent meanwhile)
-15           status registers, read only: row 0 dropped roads, row 1 roads sent
-             (both 32 bits, dropped roads saturating, roads sent wrapping)
+15           status registers, read only, in word 0 of row 0 (dropped roads,
+             saturating) and row 1 (roads sent, ``last`` words not counted,
+             wrapping); other words and rows read zero
 ===========  ===================================================================
 
-A write of word 0, 1 or 2 stores the data in the staging register at bits 32w+31:32w.
+A write of word 0, 1 or 2 of memory codes 0 to 9 stores the data in the staging
+register at bits 32w+31:32w. Any write to code 14 starts the clear.
 A write of word 3 writes the row ``{cfg_wdata, staging}`` into the memory. A read returns
 bits 32w+31:32w of the row in ``cfg_rdata`` with ``cfg_rvalid``, 2 to 6 cycles after the
 command. A write to an undefined memory code is ignored; a read of one returns zero.
@@ -103,7 +106,8 @@ Address    Name         Access  Fields
 0x000000   CTRL         RW      bit 0 enable, bit 1 clear (writing 1 clears all
                                 memories; reads 1 until done), reset 0
 0x000004   THRESHOLD    RW      bits 15:0 chi-square limit, reset 0xFFFF
-0x000008   STATUS       RO      bit 0 fitter idle, bit 1 ingress idle
+0x000008   STATUS       RO      bit 0 fitter idle (nothing queued, in flight or
+                                counted), bit 1 ingress idle (no event in progress)
 0x00000C   FIT_DROPS    RO      roads dropped by the fitter (fewer than five layers)
 0x000010   HIT_DROPS    RO      hits dropped by the hit store (capacity)
 0x000014   TAG_ERRORS   RO      words discarded or events cut by the tag check
@@ -118,6 +122,7 @@ Counters are 32 bits and wrap. The tile window lies at ``apb_paddr[23]`` = 1:
 Bits       Field
 =========  ===================================================================
 22         write to every tile at once (reads take tile 0)
+21:19      zero; any other value is an error
 18:16      tile
 15:12      memory code, as in the tile's configuration commands
 11:4       row
@@ -132,8 +137,13 @@ the constants memory, and leaves ``THRESHOLD`` and the counters alone. Each APB 
 returns the memory's contents at the time of the transfer.
 
 ``apb_pslverr`` is set, and the transfer has no effect, for a write to a memory or to
-``THRESHOLD`` while ``CTRL.enable`` is set, a memory read while it is set, a write to a
-read-only register, and any address not listed. A read that errs returns zero.
+``THRESHOLD`` while ``CTRL.enable`` is set, a memory read while it is set, a write of
+``CTRL`` with the clear bit while it is set, a write to a read-only register or to a
+tile's code 15, and any address not listed. Tile codes 10 to 13 are passed to the tile,
+which ignores them, under the memory rules. A read that errs returns zero. While a clear
+runs, tile and constants accesses wait for its end and register accesses do not. A tile
+or constants read that gets no answer within 1,023 cycles ends with ``apb_pslverr`` and
+zero data.
 
 Requests that meet
 ------------------

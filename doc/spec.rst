@@ -126,9 +126,11 @@ Bin lookup (one per layer)
   hit's tag, and follows the link to the next row, where it does the same, until a row
   has no link. Each emitted ID goes into the crossbar queue of its bank (ID[1:0]). The
   lookup of a word with ``last`` set is followed by an end marker into all four bank
-  queues of its layer, after all its IDs. The loader (below) keeps every row to three
-  IDs of one bank at most, so that a row can be emitted in one cycle; the hardware
-  handles a row that breaks this rule correctly, in more cycles.
+  queues of its layer, after all its IDs. The lookup emits at most one ID per bank in a
+  cycle, in row order and then entry order, so a row with three IDs of one bank takes
+  three cycles. The loader (below) keeps every row to three IDs of one bank, and the
+  hardware handles a row that breaks this rule correctly, in more cycles. End markers
+  go out per bank as soon as that bank's IDs of the last row are out.
 
   Bin rows are packed densely, so a row that continues one bin's chain can be the home
   row of other superstrips, and the lookup then also returns their entries with the same
@@ -161,7 +163,8 @@ Event control
   A bank finishes event e before it applies an ID of e+1. A layer queue whose head is
   the end marker of e waits until the heads of all six of the bank's layer queues are
   end markers of e. The bank then drops the six markers, increments its event count
-  and toggles its parity. The banks pass event boundaries independently, so an
+  and toggles its parity. The markers are taken into per-layer flags, so a boundary
+  costs no cycle: in the boundary cycle the bank already applies an ID of e+1. The banks pass event boundaries independently, so an
   unbalanced event in one bank does not hold the others.
 
   After reset each bank clears its 64 words to zero (one word a cycle, 64 cycles) with
@@ -183,7 +186,8 @@ Road queues and read (four)
   (pattern, mask and definition zero), and the next event becomes the oldest. Roads of
   a later event wait in their bank queues until then. The granted road reads
   definition memory b (row ID[10:3], half ID[2]) on its way to the road output
-  register.
+  register. Behind the bank queues the road path holds up to four more roads while
+  ``road_ready`` is low.
 
 Configuration port
   Loads and reads the six bin tables and four definition memories, 32 bits at a time,
@@ -224,8 +228,8 @@ Broadcast
   0 to 3. Station S2 (in the band) registers them again and feeds tiles 4 to 7 and the
   hit store. A word issued by the ingress register in cycle t is in the input register of
   tiles 0 to 3 in cycle t+2, and of tiles 4 to 7 in cycle t+3, which meets the limit of
-  three cycles. The fine coordinates and the tag (62 wires) take the same two registers
-  to the hit store.
+  three cycles. The fine coordinates and the tag (50 wires: six 6-bit fine
+  coordinates and the 14-bit tag) take the same two registers to the hit store.
 
   The stop bits of tiles 4 to 7 are ORed into a register at S2, that is ORed with the
   stop bits of tiles 0 to 3 into a register at S1, and the ingress reads the result.
@@ -291,13 +295,20 @@ Fitter (band, around the monitor)
   the first one on a tie. If its chi2 is at most ``THRESHOLD``, the road becomes a track
   with the layer missing (or 6), the tile, the pattern and the event tag.
 
-  When all eight tiles have sent ``last`` for e and every road of e is fitted, the
-  fitter sends the end-of-event word, releases hit-store half e, and moves to e+1. The
-  order of tracks inside an event is free; it follows the merge.
+  When all eight tiles have sent ``last`` for e and the lookup of e's last road has
+  returned, the fitter releases hit-store half e and moves to e+1, so the next event's
+  lookups overlap the last fits of e. An end-of-event token follows e's roads down the
+  fit pipeline and rides on the last row of e's last road, so the end-of-event word
+  leaves after every track of e and costs no fit cycle. The order of tracks inside an
+  event is free; it follows the merge.
+
+  The hit store answers a lookup in four cycles. The fitter keeps one lookup
+  outstanding and two looked-up roads waiting, so a road with one combination still
+  takes six cycles as long as the answer comes within five.
 
 Track output (top strip)
-  A registered 128-bit valid/ready port, with a skid register so that ``track_ready``
-  is registered too.
+  A registered 128-bit valid/ready port, with a skid register, so ``track_ready`` only
+  steers the output register.
 
 APB slave and configuration master (bottom strip)
   The APB slave runs on ``apb_pclk``. Each APB transfer crosses into ``clk`` by one
@@ -369,7 +380,9 @@ synchronizer of its own clock, and all other registers are reset synchronously.
 register per row up the spine), hit store, merge, fitter, track output, the registers
 and the core side of the APB handshake. Tiles then clear their bitmaps for 64 cycles
 with ``bc_stop`` set. While the core is in reset ``hit_ready`` and ``track_valid`` are
-low, and an APB transfer stays pending (``apb_pready`` low) until the core has left
+low: each is its port register ANDed with the output of a reset synchronizer beside the
+port, which asserts at once, so they fall with ``rst_n`` even before the first clock
+edge, and an APB transfer stays pending (``apb_pready`` low) until the core has left
 reset and executed it. A request that the reset interrupted is executed again from the
 start, which repeats a write with the same value.
 
