@@ -146,3 +146,16 @@ final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_ch
 	  $(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),--placed-only,--drc $(ENGINE_DIR)/reports/5_route_drc.rpt)
 
 .PHONY: final-check-tile final-check-engine ci ci-model ci-bench ci-tile ci-engine check-flow-fails
+
+# layout pictures committed under runs/ (the README shows the tile's)
+PICTURE_RESOLUTION ?= 0.3
+PICTURE_RUN := openroad -exit -no_splash
+runs/am_tile.png: $(TILE_DIR)/5_route.odb flow/common/picture.tcl
+	env PICTURE_DEF=$(TILE_DIR)/5_route.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/common/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+runs/am_engine.png: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/picture.tcl
+	env PICTURE_DEF=$(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.0 \
+	  BLOCK_LEFS=$(ENGINE_TILE_LEF) QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/common/picture.tcl \
+	  > $(ENGINE_DIR)/logs/picture.log 2>&1
+pictures: runs/am_tile.png runs/am_engine.png
+.PHONY: pictures

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for setup and the
+fast corner for hold, in ps; TNS in ns. "Synthesis" rows give the synthesis tool's own
+estimate. The layout pictures ``am_tile.png`` and ``am_engine.png`` are written by
+``make pictures`` from the last stage of each level.
+
+==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
+Run                 Level          Stage       WNS     TNS      Hold    Overflow  DRC    Area or cells     Record
+==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
+synth-tile-1        am_tile        synthesis   met     0        -       -         -      33,925 cells      trial synthesis of the tile RTL
+synth-engine-1      am_engine      synthesis   -6      -        -       -         -      51,330 cells      tiles as black boxes; miss on a tile
+                                                                                                           scan_out feed-through without views
+place-engine-1      am_engine      placement   -362    -2,497   -28     -         -      12.5% of rows     `first_layout.rst`_, no tile Liberty
+tile-flow-1         am_tile        floorplan   -       -        -       -         -      66.0% util.       `first_layout.rst`_
+tile-flow-1         am_tile        placement   -31     -0.18    -27     -         -      67% util.
+tile-flow-1         am_tile        clock tree  -86     -31.5    -37     -         -
+tile-flow-1         am_tile        global rt.  -244    -155     -8      0         -      69% util.
+tile-flow-1         am_tile        detail rt.  -166    -19.3    -4      -         0                        extracted, final flow check
+==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
+
+.. _first_layout.rst: first_layout.rst
