@@ -413,3 +413,71 @@ The modes are ``func`` and ``shift`` (scan shift, every clock at 10 ns, ``scan_e
 Chains stay inside one clock domain. Each tile stitches one chain; at the top, chain k
 (0 to 7) is tile k's, chain 8 holds the top's ``clk`` registers and chain 9 its
 ``apb_pclk`` registers.
+
+Floorplan
+---------
+
+The engine is 451.008 um wide and 734.4 um tall (261 x 1.728 um by 85 x 8.64 um, aspect
+1.63). The grid of 1.728 um by 8.64 um is a common multiple of the site, the row height
+and every routing pitch, so every tile origin on it puts the pins of all eight copies on
+the top's M4 and M6 tracks. From the bottom:
+
+==============  ================  ==========================================================
+Region          y (um)            Contents
+==============  ================  ==========================================================
+Bottom strip    0 to 17.28        hit and APB pins, ingress, APB slave, reset synchronizers
+Row 1           17.28 to 164.16   ``u_tile0`` (R0, x 0), ``u_tile1`` (MY, x 240.192)
+Plain channel   164.16 to 172.8   repeaters only
+Row 2           172.8 to 319.68   ``u_tile2``, ``u_tile3``
+Band            319.68 to 414.72  hit store, constants memory, road merge, fitter, monitor
+                                  keep-out
+Row 3           414.72 to 561.6   ``u_tile4``, ``u_tile5``
+Plain channel   561.6 to 570.24   repeaters only
+Row 4           570.24 to 717.12  ``u_tile6``, ``u_tile7``
+Top strip       717.12 to 734.4   track pins and output stage
+Spine           x 210.816 to      stations, stop OR tree, merge skid registers,
+                240.192           configuration and reset pipeline
+==============  ================  ==========================================================
+
+The monitor keep-out covers x 200 to 250 and y 345 to 395: a placement blockage and
+routing blockages on M1 to M7. The fitter, the densest switching logic and so the hot
+spot, sits around it.
+
+The tile is 210.816 um by 146.88 um (122 x 1.728 by 17 x 8.64), 30,965 um2. Its ten
+256x128 SRAMs stand in one row along the north edge in facing pairs, whose pin edges
+share a channel of 4.32 um, and the four register files and the logic fill the southern
+strip beside the east edge, where every pin lies. The left tiles are placed R0 and the
+right ones MY, so one pin order serves both columns.
+
+Sizes and margins
+-----------------
+
+Tile area. The SRAMs take 10 x 16.72 x 84 + 4 x 8.36 x 28 = 14,981 um2. Synthesis gives
+about 35,000 cells in 3,750 um2, so SRAMs and cells fill 60% of the outline, and the
+scan flops, taps and buffers of the layout bring it to about 66%, against the target of
+62%.
+
+Engine size. Eight tiles of about 35,000 cells and a top of about 51,000 give about
+330,000 cells, with 8 x 14 + 13 = 125 SRAMs. The top is larger than its estimate of
+35,000 because the fitter alone takes about 15,000 cells.
+
+Broadcast. A lane word leaves the ingress register in cycle t, S1 in t+1, and is in the
+input registers of tiles 0 to 3 in t+2 and of tiles 4 to 7 in t+3, against the limit of
+three cycles. The longest hop, from S2 in the band to the pins of tiles 6 and 7, is about
+300 um.
+
+Stop. A tile that raises its stop in cycle t stops the ingress from cycle t+3 on. The
+words issued up to then, together with those in the stations, are at most 8, which the
+8 free words of the 16-word layer queue absorb.
+
+Road return. A road in a tile's output register in cycle t is in its skid register in
+t+1, the 4:1 arbiter's register in t+2 and the fitter's input register in t+3, one
+cycle inside the limit of four.
+
+Busiest bank. With nine IDs a row and at most three of one bank, the four banks share
+54 IDs in a nominal 16-cycle hit slot of six layers, 13.5 on average and 14 for the
+busiest with the loader's rotation, which leaves two cycles for false matches and
+overflow rows.
+
+Fitter. A fit takes six cycles, so an event of h hits per layer, which arrives in 16h
+cycles, leaves room for 2.67h fits.
