@@ -45,3 +45,14 @@ endef
 
 # hooks sourced by the layout stages
 export STAGE_HOOKS := tools/pnr_hooks.tcl
+
+# ---- simulator calls of the scan shift and reset check benches (flow/sims.mk) ----
+SIM_THREADS ?= 2
+
+# $(1) top, $(2) top parameters (NAME=VALUE), $(3) argument files, $(4) sources
+sim_bench = $(SIM_RUN) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) \
+  $(foreach value,$(2),-G $(value)) $(foreach file,$(3),-f $(file)) $(4)
+
+# as sim_bench on a netlist, $(5) cell libraries, simulated without their timing
+sim_netlist = $(call sim_bench,$(1),$(2),$(3),$(4)) -nospecify $(foreach file,$(5),-v $(file))
+# ---- end of the scan shift and reset check block ----
