@@ -1,6 +1,7 @@
 # Sinuvel-AM build. Tool command lines are in tools/tools.mk, kit views in flow/common/kit.mk.
 
 include tools/tools.mk
+include flow/sims.mk
 include flow/common/kit.mk
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile early-tile tile cases clean-tile

@@ -35,7 +35,7 @@ apb_pready          out     1
 apb_pslverr         out     1      valid while apb_pready is high
 scan_en             in      1      scan shift enable
 scan_in             in      10     chain inputs
-scan_out            out     10     chain outputs
+scan_out            out     10     chain outputs, undefined outside shift
 ==================  ======  =====  ===========================================
 
 Tile ports
