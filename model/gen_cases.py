@@ -590,6 +590,43 @@ def gen_engine_late():
                 hits[layer].append((superstrips[layer], fines[layer]))
         events.append((tag, hits))
         tag += 2
+
+    # Lone roads. Tile 5 alone also holds 36 patterns that share one layer-5
+    # superstrip, so its bin fills a chain of four rows. An event with one pattern of
+    # the last row on layers 0 to 3 and that superstrip on layer 5 fires the road only
+    # after the whole chain is looked up, when the fitter has started the event and
+    # the other tiles' last words have left the merge, so the road crosses an empty
+    # merge. Two empty events ahead of it let the fitter finish the events before.
+    chain_ss = free_superstrip(rng, rows_taken[5])
+    for offset in (1, 2, 3):
+        rows_taken[5].add((am.home_row(chain_ss) + offset) % 256)
+    chain = [([free_superstrip(rng, rows_taken[layer]) for layer in range(5)] + [chain_ss], 0)
+             for _ in range(36)]
+    combined = am.load_bank(patterns + chain)
+    assert combined.ids[:len(patterns)] == memories.ids
+    old_rows = {(code, row): value for code, row, value in memory_rows(memories)}
+    new_rows = {(code, row): value for code, row, value in memory_rows(combined)}
+    lone = (35, 31)
+    # Tile 5 takes the chain rows of layer 5 and only the rows that the lone patterns
+    # need on the other layers, to keep the configuration short.
+    wanted = set()
+    for member in lone:
+        pattern = combined.ids[len(patterns) + member]
+        wanted.add((am.MEM_DEF0 + (pattern & 3), pattern >> 3))
+        for layer in range(4):
+            wanted.add((am.MEM_BIN0 + layer, am.home_row(chain[member][0][layer])))
+    changed = [(code, row, new_rows.get((code, row), 0)) for code, row in sorted(set(old_rows) | set(new_rows))
+               if old_rows.get((code, row), 0) != new_rows.get((code, row), 0)
+               and (code == am.MEM_BIN0 + 5 or (code, row) in wanted)]
+    writes += apb_tile_writes(changed, tile=5)
+    for member in lone:
+        for _empty in range(2):
+            events.append((tag, [[] for _ in range(am.LAYERS)]))
+            tag += 2
+        superstrips = chain[member][0]
+        hits = [[(superstrips[layer], rng.randrange(64))] for layer in range(4)] + [[], [(chain_ss, rng.randrange(64))]]
+        events.append((tag, hits))
+        tag += 2
     engine_case("late", writes, event_streams(events), threshold=0)
 
 
@@ -876,7 +913,29 @@ def gen_tile_forward():
     last_b = free_superstrip(rng, rows_taken[5])
     for _member in range(9):
         patterns.append((shared_b + [last_b], 1))
+    # Two chains of 32 single patterns for the burst event below. The members of a
+    # chain share five layers, so each of those bins fills four rows, and differ on
+    # layer 4 (chain 0) or layer 3 (chain 1).
+    chain_rows = [set(rows) for rows in rows_taken]
+    for layer in range(4):
+        chain_rows[layer] |= {am.home_row(shared[layer]), am.home_row(shared_b[layer])}
+    chain_rows[5] |= {am.home_row(patterns[index][0][5]) for index in range(18)}
+    chains = []
+    for own_layer in (4, 3):
+        common = {}
+        for layer in [number for number in range(am.LAYERS) if number != own_layer]:
+            common[layer] = free_superstrip(rng, chain_rows[layer])
+            for offset in (1, 2, 3):
+                chain_rows[layer].add((am.home_row(common[layer]) + offset) % 256)
+        members = []
+        for _member in range(32):
+            superstrips = [common[layer] if layer in common else free_superstrip(rng, chain_rows[layer])
+                           for layer in range(am.LAYERS)]
+            members.append((superstrips, 2))
+        chains.append(members)
+        patterns += members
     memories = am.load_bank(patterns)
+    assert memories.ids[:9] == list(range(9))
     layer5 = [patterns[index][0][5] for index in range(9)]
 
     events = []
@@ -892,6 +951,26 @@ def gen_tile_forward():
                     words += rng.sample(layer5, 3 + number) + [last_b]
             layers.append(words)
         events.append(layers)
+
+    # Burst: the first words set four bits of all 64 chain patterns (256 updates) while
+    # layers 4 and 5 send quiet words, then one chain word on each of them fires 16
+    # roads in every bank within about 20 cycles. The port takes one road a cycle, so
+    # the road queues fill past half while roads still fire and leave in the same
+    # cycles.
+    tile = am.Tile()
+    tile.load(memories)
+    quiet = {4: [], 5: []}
+    for layer in quiet:
+        while len(quiet[layer]) < 24:
+            ss = rng.randrange(1024)
+            if not tile.lookup(layer, ss) and ss not in quiet[layer]:
+                quiet[layer].append(ss)
+    layers = [[chains[0][0][0][layer], chains[1][0][0][layer]] for layer in range(3)]
+    layers.append([chains[0][0][0][3]])
+    layers.append(quiet[4] + [chains[1][0][0][4]])
+    layers.append([chains[1][0][0][5]] + quiet[5][:19] + [chains[0][0][0][5]])
+    events.append(layers)
+    events.append([[] for _ in range(am.LAYERS)])
     tile_case("forward", memories, lanes_from_events(events))
 
 

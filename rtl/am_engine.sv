@@ -38,6 +38,9 @@ module am_engine
   logic         track_port_reset_n;
   logic         apb_reset_n;
   logic [3:0]   row_reset_n;
+  logic         bottom_reset_n;
+  logic         band_reset_n;
+  logic         top_reset_n;
 
   // broadcast and stop path
   logic [83:0]  ingress_lane;
@@ -105,6 +108,9 @@ module am_engine
   logic         fitter_out_valid;
   logic [127:0] fitter_out_data;
   logic         fitter_out_ready;
+  logic         track_pipe_valid;
+  logic [127:0] track_pipe_data;
+  logic         track_pipe_ready;
   logic         fit_drop;
   logic         fitter_idle;
   logic         merge_empty;
@@ -175,10 +181,19 @@ module am_engine
     .reset_out_n(row_reset_n)
   );
 
+  // One register a region carries the core reset to the bottom strip, the band and
+  // the top strip, so no single net spans the engine within a cycle. Every region is
+  // released in the same cycle.
+  always_ff @(posedge clk) begin
+    bottom_reset_n <= core_reset_n;
+    band_reset_n <= core_reset_n;
+    top_reset_n <= core_reset_n;
+  end
+
   // ingress, bottom strip
   ingress u_ingress (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (bottom_reset_n),
     .port_reset_n  (hit_port_reset_n),
     .enable        (enable),
     .hit_valid     (hit_valid),
@@ -205,7 +220,7 @@ module am_engine
 
   bc_station u_station1 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (bottom_reset_n),
     .lane_in           (ingress_lane),
     .side_in           (ingress_side),
     .lane_out          (s1_lane),
@@ -222,7 +237,7 @@ module am_engine
 
   bc_station u_station2 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (band_reset_n),
     .lane_in           (s1_lane),
     .side_in           (s1_side),
     .lane_out          (s2_lane),
@@ -434,7 +449,7 @@ module am_engine
   // hit store, band
   hit_store u_hit_store (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (band_reset_n),
     .lane          (s2_lane),
     .side          (s2_side),
     .stop          (store_stop),
@@ -454,7 +469,7 @@ module am_engine
   // road merge, spine and band
   road_merge u_road_merge (
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (band_reset_n),
     .current_parity   (current_parity),
     .road_valid       (road_valid),
     .road_last        (road_last),
@@ -474,7 +489,7 @@ module am_engine
   // fitter, band
   fitter u_fitter (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (band_reset_n),
     .in_valid      (fitter_in_valid),
     .in_last       (fitter_in_last),
     .in_tile       (fitter_in_tile),
@@ -509,14 +524,28 @@ module am_engine
     .idle          (fitter_idle)
   );
 
+  // track pipeline register halfway up the spine, between the band and the top strip
+  skid_buffer #(
+    .WIDTH(TRACK_BITS)
+  ) u_track_pipe (
+    .clk      (clk),
+    .reset_n  (top_reset_n),
+    .in_valid (fitter_out_valid),
+    .in_data  (fitter_out_data),
+    .in_ready (fitter_out_ready),
+    .out_valid(track_pipe_valid),
+    .out_data (track_pipe_data),
+    .out_ready(track_pipe_ready)
+  );
+
   // track output, top strip
   track_output u_track_output (
     .clk        (clk),
-    .reset_n    (core_reset_n),
+    .reset_n    (top_reset_n),
     .port_reset_n(track_port_reset_n),
-    .in_valid   (fitter_out_valid),
-    .in_data    (fitter_out_data),
-    .in_ready   (fitter_out_ready),
+    .in_valid   (track_pipe_valid),
+    .in_data    (track_pipe_data),
+    .in_ready   (track_pipe_ready),
     .track_valid(track_valid),
     .track_data (track_data),
     .track_ready(track_ready),
@@ -548,7 +577,7 @@ module am_engine
   // configuration master and registers, bottom strip
   config_master u_config_master (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (bottom_reset_n),
     .request        (apb_request),
     .request_write  (apb_request_write),
     .request_address(apb_request_address),
@@ -575,7 +604,7 @@ module am_engine
 
   engine_registers u_registers (
     .clk         (clk),
-    .reset_n     (core_reset_n),
+    .reset_n     (bottom_reset_n),
     .write       (register_write),
     .index       (register_index),
     .wdata       (register_wdata),
@@ -595,7 +624,7 @@ module am_engine
   // configuration bus up the spine
   config_bus u_config_bus (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (bottom_reset_n),
     .command_valid     (command_valid),
     .command_select    (command_select),
     .command_write     (command_write),
@@ -627,7 +656,7 @@ module am_engine
   engine_checks u_checks (
     .clk           (clk),
     .pin_reset_n   (rst_n),
-    .reset_n       (core_reset_n),
+    .reset_n       (bottom_reset_n),
     .ingress_lane  (ingress_lane),
     .tile_lane     (tile_lane),
     .road_take     (road_valid & road_ready),

@@ -84,8 +84,23 @@ module config_bus
   end
 
   // tile k sits in row k/2
+  // A tile's valid is registered with its row's command, so the tile pin is driven
+  // straight from a flop in that row.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tile_valid <= '0;
+    end else begin
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        if (tile < 2) begin
+          tile_valid[tile] <= command_valid && command_select[tile];
+        end else begin
+          tile_valid[tile] <= up_valid[tile/2-1] && up_select[tile/2-1][tile];
+        end
+      end
+    end
+  end
+
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_tile
-    assign tile_valid[tile] = up_valid[tile/2] && up_select[tile/2][tile];
     assign tile_write[tile] = up_write[tile/2];
     assign tile_address[14*tile +: 14] = up_address[tile/2];
     assign tile_wdata[32*tile +: 32] = up_wdata[tile/2];

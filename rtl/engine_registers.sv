@@ -31,6 +31,8 @@ module engine_registers (
   logic [5:0]  tag_error_seen;
   logic        track_sent_seen;
   logic        end_sent_seen;
+  logic [2:0]  hit_drop_sum;
+  logic [2:0]  tag_error_sum;
   logic [2:0]  hit_drop_count;
   logic [2:0]  tag_error_count;
 
@@ -62,12 +64,24 @@ module engine_registers (
     end
   end
 
+  // The per-layer pulses are summed into a register of their own before the counters,
+  // since the hit store's pulses arrive from the band.
   always_comb begin
-    hit_drop_count = '0;
-    tag_error_count = '0;
+    hit_drop_sum = '0;
+    tag_error_sum = '0;
     for (int layer = 0; layer < 6; layer++) begin
-      hit_drop_count = hit_drop_count + {2'd0, hit_drop_seen[layer]};
-      tag_error_count = tag_error_count + {2'd0, tag_error_seen[layer]};
+      hit_drop_sum = hit_drop_sum + {2'd0, hit_drop_seen[layer]};
+      tag_error_sum = tag_error_sum + {2'd0, tag_error_seen[layer]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hit_drop_count <= '0;
+      tag_error_count <= '0;
+    end else begin
+      hit_drop_count <= hit_drop_sum;
+      tag_error_count <= tag_error_sum;
     end
   end
 

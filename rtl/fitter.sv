@@ -394,6 +394,8 @@ module fitter
   logic [2:0]       combination;
   logic [5:0][2:0]  hit_index;
   logic [5:0][2:0]  next_hit_index;
+  logic [5:0][2:0]  following_index;
+  logic [5:0][15:0] following_coordinate;
   logic [5:0]       layer_wrap;
   logic             final_combination;
   logic             road_finishing;
@@ -424,7 +426,16 @@ module fitter
     end
   end
 
-  assign final_combination = combination == 3'(LAST_COMBINATION) || &layer_wrap;
+  // The next combination's indices, its coordinates and the final flag are registered ahead.
+  // They are read only on a row 5 issue, which comes at least five cycles after a take or a
+  // change of hit_index, so they have settled by then. This keeps the road register, which
+  // spreads towards the hit store, off the sequencer's single-cycle paths.
+  always_ff @(posedge clk) begin
+    following_index <= next_hit_index;
+    following_coordinate <= coordinates(road.ss, road.empty, road.fine, following_index);
+    final_combination <= combination == 3'(LAST_COMBINATION) || &layer_wrap;
+  end
+
   assign road_finishing = issue
                        && (road.end_of_event || (row_index == 3'(LAST_ROW) && final_combination));
   assign take = !record_empty && credit_free && (!fitting || road_finishing);
@@ -475,8 +486,8 @@ module fitter
       if (row_index == 3'(LAST_ROW)) begin
         row_index <= '0;
         combination <= combination + 1'b1;
-        hit_index <= next_hit_index;
-        coordinate <= coordinates(road.ss, road.empty, road.fine, next_hit_index);
+        hit_index <= following_index;
+        coordinate <= following_coordinate;
       end else begin
         row_index <= row_index + 1'b1;
       end
@@ -604,20 +615,25 @@ module fitter
   logic         track_reject;
   logic         output_push;
   logic [127:0] output_word;
+  logic         queue_push;
+  logic [127:0] queue_word;
   logic         output_pop;
   logic         output_empty;
   logic         output_full;
   logic [$clog2(OUTPUT_DEPTH+1)-1:0] output_count;
 
-  // THRESHOLD only changes while the engine is disabled, so a copy one cycle late is safe
-  // and keeps the register's wire off the output path.
+  // THRESHOLD only changes while the engine is disabled, so copies two cycles late are safe.
+  // Two registers split its wire from the bottom strip and keep it off the output path.
+  logic [15:0] threshold_far;
   logic [15:0] threshold_copy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      threshold_far <= 16'hffff;
       threshold_copy <= 16'hffff;
     end else begin
-      threshold_copy <= threshold;
+      threshold_far <= threshold;
+      threshold_copy <= threshold_far;
     end
   end
 
@@ -641,14 +657,28 @@ module fitter
     end
   end
 
+  // The word is registered before the queue, so the threshold compare does not drive the
+  // queue's 512 write enables. Its credit is still held, so the queue cannot overflow.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_push <= 1'b0;
+    end else begin
+      queue_push <= output_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_word <= output_word;
+  end
+
   fitter_fifo #(
     .WIDTH (128),
     .DEPTH (OUTPUT_DEPTH)
   ) u_output_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (output_push),
-    .push_data (output_word),
+    .push      (queue_push),
+    .push_data (queue_word),
     .pop       (output_pop),
     .head      (out_data),
     .empty     (output_empty),

@@ -26,10 +26,12 @@ module hit_store
   output logic [5:0]   drop
 );
 
-  logic [1:0] end_of_event [LAYERS];
-  logic [5:0] lane_valid;
-  logic [5:0] lane_parity;
-  logic [3:0] lookup_stage;
+  logic [1:0]   end_of_event [LAYERS];
+  logic [5:0]   lane_valid;
+  logic [5:0]   lane_parity;
+  logic [4:0]   lookup_stage;
+  logic [23:0]  layer_count;
+  logic [287:0] layer_fine;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
     assign lane_valid[layer] = lane[LANE_BITS*layer+LANE_VALID];
@@ -48,8 +50,8 @@ module hit_store
       .lookup_valid  (lookup_valid),
       .lookup_parity (lookup_parity),
       .lookup_ss     (lookup_ss[SS_BITS*layer +: SS_BITS]),
-      .result_count  (result_count[4*layer +: 4]),
-      .result_fine   (result_fine[48*layer +: 48]),
+      .result_count  (layer_count[4*layer +: 4]),
+      .result_fine   (layer_fine[48*layer +: 48]),
       .release_valid (release_valid),
       .release_parity(release_parity),
       .end_of_event  (end_of_event[layer]),
@@ -74,14 +76,21 @@ module hit_store
   end
 
   // lookup answer
+  // The layers' answers are registered once more on their way to the fitter, which
+  // sits up to 150 um from the outer columns. The answer then comes in five cycles.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup_stage <= '0;
     end else begin
-      lookup_stage <= {lookup_stage[2:0], lookup_valid};
+      lookup_stage <= {lookup_stage[3:0], lookup_valid};
     end
   end
 
-  assign result_valid = lookup_stage[3];
+  always_ff @(posedge clk) begin
+    result_count <= layer_count;
+    result_fine <= layer_fine;
+  end
+
+  assign result_valid = lookup_stage[4];
 
 endmodule

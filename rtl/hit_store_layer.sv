@@ -57,6 +57,7 @@ module hit_store_layer
   logic [5:0]  current_fine;
   logic        current_last;
   logic        current_parity;
+  logic [7:0]  current_row_group;
   logic        current_row_valid;
   logic [63:0] directory_row;
   logic [7:0]  directory_entry;
@@ -69,10 +70,9 @@ module hit_store_layer
 
   // lookup pipeline
   logic [3:1]  lookup_stage;
-  logic        lookup_parity_1;
   logic        lookup_parity_2;
   logic [2:0]  lookup_entry_1;
-  logic        lookup_row_valid_1;
+  logic [7:0]  lookup_row_1;
   logic [7:0]  lookup_entry_2;
 
   // memory ports
@@ -163,6 +163,8 @@ module hit_store_layer
     endcase
   end
 
+  assign current_row_valid = current_row_group[current_ss[5:3]];
+
   // store sequence
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -231,8 +233,10 @@ module hit_store_layer
       {current_parity, current_last, current_ss} <= {queue_head[18], queue_head[17], queue_head[9:0]};
       current_fine <= queue_head[15:10];
     end
+    // The row's valid bit is picked in two steps: the group of eight rows while the
+    // directory is addressed, then the row while it is read.
     if (state == DIR_READ) begin
-      current_row_valid <= row_valid[{current_parity, current_ss[9:3]}];
+      current_row_group <= row_valid[{current_parity, current_ss[9:6], 3'b000} +: 8];
     end
     if (state == DIR_WAIT) begin
       directory_row <= current_row_valid ? directory_read_data : 64'd0;
@@ -257,13 +261,15 @@ module hit_store_layer
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      lookup_parity_1 <= lookup_parity;
       lookup_entry_1 <= lookup_ss[2:0];
-      lookup_row_valid_1 <= row_valid[{lookup_parity, lookup_ss[9:3]}];
+      lookup_row_1 <= {lookup_parity, lookup_ss[9:3]};
     end
+    // The row's valid bit is picked while the directory is read, from the registered
+    // row, so the fitter's far lookup register drives no 256-way select. The bit
+    // cannot change in between: stores and releases then touch the other half only.
     if (lookup_stage[1]) begin
-      lookup_parity_2 <= lookup_parity_1;
-      lookup_entry_2 <= lookup_row_valid_1 ? directory_read_data[8*lookup_entry_1 +: 8] : 8'd0;
+      lookup_parity_2 <= lookup_row_1[7];
+      lookup_entry_2 <= row_valid[lookup_row_1] ? directory_read_data[8*lookup_entry_1 +: 8] : 8'd0;
     end
     if (lookup_stage[3]) begin
       result_count <= lookup_entry_2[7] ? list_read_data[51:48] : 4'd0;

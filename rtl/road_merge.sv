@@ -35,7 +35,8 @@ module road_merge
   logic [7:0]       skid_valid;
   logic [8*WIDTH-1:0] skid_data;
   logic [7:0]       skid_ready;
-  logic [7:0]       skid_current;
+  logic [7:0]       skid_fitter_event;
+  logic [2:0]       parity_copy;
   logic [1:0]       group_valid;
   logic [2*WIDTH-1:0] group_data;
   logic [1:0]       group_ready;
@@ -45,6 +46,18 @@ module road_merge
   logic [1:0]       stage_ready;
   logic [WIDTH-1:0] final_data;
   logic             unused_parity;
+
+  // Each arbiter compares against its own copy of the fitter's parity, one cycle late, so the
+  // fitter's register does not drive the whole spine. The lag is safe because the parity only
+  // toggles once every tile has sent its last word of the event, so no word of the old parity
+  // is left to pass in that cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      parity_copy <= '0;
+    end else begin
+      parity_copy <= {3{current_parity}};
+    end
+  end
 
   // tile skid registers
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_tile
@@ -71,7 +84,7 @@ module road_merge
       .out_ready(skid_ready[tile])
     );
 
-    assign skid_current[tile] = skid_valid[tile] && (skid_data[WIDTH*tile+PARITY_BIT] == current_parity);
+    assign skid_fitter_event[tile] = skid_valid[tile] && (skid_data[WIDTH*tile+PARITY_BIT] == current_parity);
   end
 
   // 4:1 arbiters, tiles 0 to 3 and 4 to 7
@@ -83,7 +96,7 @@ module road_merge
     ) u_arbiter (
       .clk           (clk),
       .reset_n       (reset_n),
-      .current_parity(current_parity),
+      .current_parity(parity_copy[group]),
       .in_valid      (skid_valid[4*group +: 4]),
       .in_data       (skid_data[4*WIDTH*group +: 4*WIDTH]),
       .in_ready      (skid_ready[4*group +: 4]),
@@ -116,7 +129,7 @@ module road_merge
   ) u_final (
     .clk           (clk),
     .reset_n       (reset_n),
-    .current_parity(current_parity),
+    .current_parity(parity_copy[2]),
     .in_valid      (stage_valid),
     .in_data       (stage_data),
     .in_ready      (stage_ready),
@@ -130,6 +143,6 @@ module road_merge
   assign fitter_tile = final_data[77:75];
   assign fitter_pattern = final_data[74:64];
   assign fitter_definition = final_data[63:0];
-  assign empty = !(|skid_current) && !(|group_held);
+  assign empty = !(|skid_fitter_event) && !(|group_held);
 
 endmodule

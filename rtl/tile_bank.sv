@@ -1,6 +1,7 @@
 // Bitmap bank. Each cycle one ID is granted round-robin from the six layer queues, its
-// bitmap word is read in the next cycle and modified and written back in the cycle after,
-// so a read of the word that is being written takes the written value by forwarding.
+// bitmap word is read in the next cycle, modified in the cycle after, and written back
+// from registers in the third. The two updates ahead of a read may not have written
+// their word yet, so a read of either word takes it by forwarding.
 // A road fires when a mask goes from four to five layers and waits in the road queue
 // with its event count, which tells the road port whether it belongs to the oldest event.
 module tile_bank
@@ -54,13 +55,14 @@ module tile_bank
   logic [8:0]  modify_id;
   logic [2:0]  modify_layer;
   logic [15:0] modify_event;
-  logic        modify_forward;
+  logic        modify_first;
+  logic        modify_near;
+  logic        modify_far;
   logic        fire_valid;
   logic [8:0]  fire_id;
   logic [2:0]  fire_layer;
   logic [15:0] fire_event;
   logic [5:0]  fire_old;
-  logic [47:0] forward_masks;
 
   // road queue
   logic [30:0] queue_head;
@@ -120,8 +122,14 @@ module tile_bank
   assign head_pop = take_marker | grant;
 
   // A bank that ran almost 2^16 events ahead of the oldest one would alias its event
-  // count, so it holds at the boundary there. The flag may lag, hence the wide margin.
-  assign event_distance = event_count - oldest;
+  // count, so it holds at the boundary there. The flag lags by three cycles at most,
+  // and the margin of 16 events covers that.
+  logic [15:0] oldest_seen;
+
+  always_ff @(posedge clk) begin
+    oldest_seen <= oldest;
+    event_distance <= event_count - oldest_seen;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -176,12 +184,13 @@ module tile_bank
     granted_first <= boundary;
   end
 
-  // read
+  // bitmap word, written from the write registers
   logic [63:0] read_data;
   logic        write_enable;
+  logic        write_valid;
   logic [5:0]  write_address;
   logic [63:0] write_data;
-  logic [63:0] write_mask;
+  logic [47:0] written_masks;
 
   regfile_64x64 u_bitmap (
     .clk           (clk),
@@ -191,7 +200,7 @@ module tile_bank
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
-    .write_mask    (write_mask)
+    .write_mask    ('1)
   );
 
   always_ff @(posedge clk) begin
@@ -202,43 +211,58 @@ module tile_bank
     end
   end
 
-  // An ID granted in the boundary cycle belongs to the next event, so it never takes
-  // the forwarded word of the update ahead of it.
+  // The update one ahead is in the write registers when this one is modified, and the
+  // one two ahead writes in the cycle of this read. An ID granted at or after a
+  // boundary that they lie before belongs to another event and takes neither word.
   always_ff @(posedge clk) begin
     modify_id <= granted_id;
     modify_layer <= granted_layer;
     modify_event <= event_count;
-    modify_forward <= modify_valid && !granted_first && granted_id[8:3] == modify_id[8:3];
+    modify_first <= granted_first;
+    modify_near <= modify_valid && !granted_first && granted_id[8:3] == modify_id[8:3];
+    modify_far <= write_valid && !granted_first && !modify_first && granted_id[8:3] == write_address;
   end
 
-  // modify and write
+  // modify
   logic        tag_match;
-  logic        word_current;
   logic [47:0] layer_bit;
   logic [47:0] old_masks;
-  logic [5:0]  stored_slot;
-  logic [5:0]  forward_slot;
+  logic [47:0] new_masks;
   logic [5:0]  old_slot;
 
   assign tag_match = read_data[63:48] == modify_event;
-  assign word_current = modify_forward || tag_match;
   assign layer_bit = 48'(1) << (6 * modify_id[2:0] + modify_layer);
-  assign old_masks = modify_forward ? forward_masks : (tag_match ? read_data[47:0] : '0);
-  assign stored_slot = read_data[6*modify_id[2:0] +: 6];
-  assign forward_slot = forward_masks[6*modify_id[2:0] +: 6];
-  assign old_slot = modify_forward ? forward_slot : (tag_match ? stored_slot : '0);
 
-  // A word of the current event only needs its layer bit set, so the write mask
-  // covers that bit alone and the write data never waits for the read data.
-  assign write_enable = modify_valid || clearing;
-  assign write_address = clearing ? clear_word : modify_id[8:3];
-  assign write_data = clearing ? '0 : {modify_event, layer_bit};
-  assign write_mask = (clearing || !word_current) ? '1 : {16'h0000, layer_bit};
+  always_comb begin
+    if (modify_near) begin
+      old_masks = write_data[47:0];
+    end else if (modify_far) begin
+      old_masks = written_masks;
+    end else if (tag_match) begin
+      old_masks = read_data[47:0];
+    end else begin
+      old_masks = '0;
+    end
+  end
+
+  assign new_masks = old_masks | layer_bit;
+  assign old_slot = old_masks[6*modify_id[2:0] +: 6];
+
+  // write, whole words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      write_enable <= modify_valid || clearing;
+      write_valid <= modify_valid && !clearing;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (modify_valid) begin
-      forward_masks <= old_masks | layer_bit;
-    end
+    write_address <= clearing ? clear_word : modify_id[8:3];
+    write_data <= clearing ? '0 : {modify_event, new_masks};
+    written_masks <= write_data[47:0];
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,8 @@
-// Configuration port. Commands are registered at the pins and executed in the next
-// cycle, ahead of any traffic on the memories. Read data comes back three cycles after
-// the command, and the clear command writes zeros to all ten memories, one row a cycle.
+// Configuration port. Commands are registered at the pins, decoded into the access
+// registers in the next cycle, and the memories take the access from their own input
+// registers one cycle later, ahead of any traffic. Read data comes back five cycles
+// after the command, and the clear command writes zeros to all ten memories, one row
+// a cycle.
 module tile_config
   import am_pkg::*;
 (
@@ -37,19 +39,13 @@ module tile_config
   logic [1:0]  command_word;
   logic [31:0] command_data;
 
-  // The lookups and the road port wait while a command uses the memories. The flag is
-  // decoded ahead of the command register, so that it leaves a register directly.
-  logic command_access;
-
   // The command register follows the reset pin rather than the reset register, so a
   // command in the first cycle after reset is taken.
   always_ff @(posedge clk) begin
     if (port_reset) begin
       command_valid <= 1'b0;
-      command_access <= 1'b0;
     end else begin
       command_valid <= cfg_valid;
-      command_access <= cfg_valid && cfg_addr[13:10] < CFG_MEM_DEF0 + 4'd4 && (!cfg_write || cfg_addr[1:0] == 2'd3);
     end
   end
 
@@ -104,22 +100,38 @@ module tile_config
     end
   end
 
-  // memory access
-  always_comb begin
-    if (clearing) begin
-      memory_select = '1;
-      memory_write = 1'b1;
-      memory_row = clear_row;
-      memory_data = '0;
+  // Memory access. The lookups and the road port give the memories up in every cycle
+  // where busy is set, because the access registers hold a command's access then.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      memory_select <= '0;
+      memory_write <= 1'b0;
+    end else if (clearing) begin
+      busy <= 1'b1;
+      memory_select <= '1;
+      memory_write <= 1'b1;
     end else begin
-      memory_select = (row_write || row_read) ? memory_decoded : '0;
-      memory_write = row_write;
-      memory_row = command_row;
-      memory_data = {command_data, staging};
+      busy <= row_write || row_read;
+      memory_select <= (row_write || row_read) ? memory_decoded : '0;
+      memory_write <= row_write;
     end
   end
 
-  assign busy = clearing || command_access;
+  always_ff @(posedge clk) begin
+    memory_row <= clearing ? clear_row : command_row;
+  end
+
+  // The row to write is one register that drives the data pins of all ten memories. It
+  // is loaded two cycles before the memories take it and then holds until the next
+  // command, and the constraints give these pins two cycles.
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      memory_data <= '0;
+    end else if (row_write) begin
+      memory_data <= {command_data, staging};
+    end
+  end
 
   // status registers
   logic [31:0] dropped_count;
@@ -155,32 +167,62 @@ module tile_config
     end
   end
 
-  // read response
-  logic        response_valid;
-  logic        response_memory;
-  logic [3:0]  response_source;
-  logic [1:0]  response_word;
-  logic [31:0] response_status;
-  logic [31:0] response_data;
+  // read response, in step with the access through the memories' input registers
+  logic                  pending_valid;
+  logic                  pending_memory;
+  logic [3:0]            pending_source;
+  logic [1:0]            pending_word;
+  logic [31:0]           pending_status;
+  logic                  waiting_valid;
+  logic                  waiting_memory;
+  logic [3:0]            waiting_source;
+  logic [1:0]            waiting_word;
+  logic [31:0]           waiting_status;
+  logic                  response_valid;
+  logic [9:0][3:0]       response_pick;
+  logic [31:0]           response_status;
+  logic [31:0]           response_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      pending_valid <= 1'b0;
+      waiting_valid <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      response_valid <= command_valid && !command_write;
+      pending_valid <= command_valid && !command_write;
+      waiting_valid <= pending_valid;
+      response_valid <= waiting_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    response_memory <= memory_known;
-    response_source <= command_memory;
-    response_word <= command_word;
-    response_status <= '0;
+    pending_memory <= memory_known;
+    pending_source <= command_memory;
+    pending_word <= command_word;
+    pending_status <= '0;
     if (command_memory == CFG_MEM_STATUS && command_word == 2'd0) begin
       if (command_row == 8'd0) begin
-        response_status <= dropped_count;
+        pending_status <= dropped_count;
       end else if (command_row == 8'd1) begin
-        response_status <= sent_count;
+        pending_status <= sent_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_memory <= pending_memory;
+    waiting_source <= pending_source;
+    waiting_word <= pending_word;
+    waiting_status <= pending_status;
+  end
+
+  // The word to return is picked by a one-hot register, so the read data pass an
+  // AND-OR tree alone.
+  always_ff @(posedge clk) begin
+    response_status <= waiting_status;
+    for (int m = 0; m < 10; m++) begin
+      for (int w = 0; w < 4; w++) begin
+        response_pick[m][w] <= waiting_memory && waiting_source == 4'(m) && waiting_word == 2'(w);
       end
     end
   end
@@ -188,8 +230,8 @@ module tile_config
   always_comb begin
     response_data = response_status;
     for (int m = 0; m < 10; m++) begin
-      if (response_memory && response_source == 4'(m)) begin
-        response_data = memory_read_data[m][32*response_word +: 32];
+      for (int w = 0; w < 4; w++) begin
+        response_data = response_data | ({32{response_pick[m][w]}} & memory_read_data[m][32*w +: 32]);
       end
     end
   end

@@ -2,7 +2,8 @@
 // used entry with the hit's tag goes to the crossbar queue of its bank, one ID per bank
 // a cycle, so a row with more IDs of one bank simply takes more cycles. Links are
 // followed row by row. A word with the last flag puts an end marker into each of the
-// four bank queues behind that bank's IDs.
+// four bank queues behind that bank's IDs. The table's inputs come straight from
+// registers beside it, so every access is decided one cycle ahead.
 module tile_lookup
   import am_pkg::*;
 (
@@ -28,8 +29,9 @@ module tile_lookup
   output logic [127:0]            table_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    READ,
     FETCH,
     EMIT,
     MARK
@@ -44,10 +46,14 @@ module tile_lookup
   logic [BANKS-1:0][8:0] bank_pending;
   logic [BANKS-1:0][8:0] bank_first;
   logic [BANKS-1:0][8:0] bank_left;
+  logic [BANKS-1:0][8:0] bank_fetched;
+  logic [BANKS-1:0][3:0] bank_count;
+  logic [BANKS-1:0][3:0] bank_fetched_count;
+  logic [BANKS-1:0]   bank_finishing;
   logic               row_done;
+  logic               linked;
   logic               read_home;
   logic               read_link;
-  logic               read_ahead;
   logic [BANKS-1:0]   marker_due;
   logic [BANKS-1:0]   marker_push;
   logic               markers_done;
@@ -63,20 +69,50 @@ module tile_lookup
   assign word_last = word[SS_BITS+1];
   assign home_row = word_ss[7:0] ^ {4{word_ss[9:8]}};
 
-  // bin table
+  // bin table, its inputs registered
   logic        table_enable;
+  logic        table_write;
   logic [7:0]  table_address;
+  logic [6:0]  table_link;
+  logic        ahead;
+  logic        ahead_next;
 
-  // While a linked row is emitted, the next row is read in every cycle, so the read
-  // does not wait for the emit decision. Only the read of the last cycle is used.
-  assign read_ahead = state == EMIT && link != '0 && !config_busy;
-  assign table_enable = config_select || read_home || read_ahead;
-  assign table_address = config_select ? config_row : (state == EMIT ? next_row : home_row);
+  assign table_link = table_data[123:117];
+  assign next_row = row + {1'b0, link};
+
+  // While a linked row is emitted, the next row is read in every cycle from the second
+  // on, so the read does not wait for the emit decision. Only the read of the last
+  // cycle is used, and ahead marks a cycle whose table access is that read rather than
+  // a command's. The link is added to the row only behind its register, which keeps
+  // the adder off the table's output.
+  assign ahead_next = !config_busy && state == EMIT && link != '0 && !read_link;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_enable <= 1'b0;
+      table_write <= 1'b0;
+      ahead <= 1'b0;
+    end else begin
+      table_enable <= config_select || read_home || ahead_next;
+      table_write <= config_select && config_write;
+      ahead <= ahead_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_select) begin
+      table_address <= config_row;
+    end else if (read_home) begin
+      table_address <= home_row;
+    end else begin
+      table_address <= next_row;
+    end
+  end
 
   sram_256x128 u_table (
     .clk        (clk),
     .enable     (table_enable),
-    .write      (config_select && config_write),
+    .write      (table_write),
     .address    (table_address),
     .write_data (config_data),
     .read_data  (table_data)
@@ -110,7 +146,15 @@ module tile_lookup
     end
   end
 
-  assign row_done = bank_left == '0;
+  // The row is done when every bank sends its last ID in this cycle or has none left.
+  // A count per bank answers that without the priority logic of the emit.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_finishing[b] = bank_count[b] == 4'd0 || (room[b] && bank_count[b] == 4'd1);
+    end
+  end
+
+  assign row_done = &bank_finishing;
   assign markers_done = (marker_due & ~marker_push) == '0;
 
   // A bank gets its end marker as soon as its own IDs of the last row are out, so a
@@ -142,7 +186,7 @@ module tile_lookup
         end
       end
       EMIT: begin
-        read_link = row_done && read_ahead;
+        read_link = row_done && ahead;
       end
       default: begin
       end
@@ -156,10 +200,13 @@ module tile_lookup
       case (state)
         IDLE: begin
           if (read_home) begin
-            state <= FETCH;
+            state <= READ;
           end else if (word_valid && word_empty && word_last) begin
             state <= MARK;
           end
+        end
+        READ: begin
+          state <= FETCH;
         end
         FETCH: begin
           state <= EMIT;
@@ -176,32 +223,51 @@ module tile_lookup
             state <= IDLE;
           end
         end
+        default: begin
+          state <= IDLE;
+        end
       endcase
     end
   end
 
-  // word in hand
+  // Word in hand. A linked row becomes the row in hand in its fetch cycle, when the
+  // link of the row before is still held.
+  always_ff @(posedge clk) begin
+    linked <= read_link;
+  end
+
   always_ff @(posedge clk) begin
     if (read_home) begin
       tag <= word_ss[9:8];
       row <= home_row;
-    end else if (read_link) begin
+    end else if (state == FETCH && linked) begin
       row <= next_row;
     end
   end
 
-  // row in hand, its matching IDs sorted by bank
+  // row in hand, its matching IDs sorted by bank and counted
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_fetched_count[b] = '0;
+      for (int e = 0; e < 9; e++) begin
+        bank_fetched[b][e] = entry_match[e] && table_data[13*e +: 2] == 2'(b);
+        bank_fetched_count[b] = bank_fetched_count[b] + 4'(bank_fetched[b][e]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_pending <= '0;
+      bank_count <= '0;
     end else if (state == FETCH) begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int e = 0; e < 9; e++) begin
-          bank_pending[b][e] <= entry_match[e] && table_data[13*e +: 2] == 2'(b);
-        end
-      end
+      bank_pending <= bank_fetched;
+      bank_count <= bank_fetched_count;
     end else if (state == EMIT) begin
       bank_pending <= bank_left;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_count[b] <= bank_count[b] - 4'(room[b] && bank_count[b] != 4'd0);
+      end
     end
   end
 
@@ -210,8 +276,7 @@ module tile_lookup
       for (int e = 0; e < 9; e++) begin
         ids[e] <= table_data[13*e+2 +: 9];
       end
-      link <= table_data[123:117];
-      next_row <= row + {1'b0, table_data[123:117]};
+      link <= table_link;
     end
   end
 

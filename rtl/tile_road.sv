@@ -1,6 +1,6 @@
 // Road port. A round-robin arbiter takes roads of the oldest unfinished event from the
 // four bank queues, reads each road's definition on the way, and sends the event's last
-// word once every bank has passed it and its roads are out. Words wait in a three-entry
+// word once every bank has passed it and its roads are out. Words wait in a four-entry
 // output queue whose head drives the port, so only that queue sees road_ready.
 module tile_road
   import am_pkg::*;
@@ -38,8 +38,8 @@ module tile_road
 
   localparam int WORD_BITS = 2 + ID_BITS + 6 + DEF_BITS;
 
-  logic [2:0]  queue_occupied;
-  logic [2:0]  queue_occupied_next;
+  logic [3:0]  queue_occupied;
+  logic [3:0]  queue_occupied_next;
   logic        space;
   logic        send_last;
   logic        last_ready;
@@ -49,14 +49,21 @@ module tile_road
   logic [ID_BITS-1:0] read_pattern;
   logic [5:0]  read_mask;
   logic [1:0]  read_bank;
+  logic        fetch_valid;
+  logic        fetch_last;
+  logic        fetch_parity;
+  logic [ID_BITS-1:0] fetch_pattern;
+  logic [5:0]  fetch_mask;
+  logic [1:0]  fetch_bank;
   logic [BANKS-1:0] grant;
   logic [WORD_BITS-1:0] read_word;
   logic [WORD_BITS-1:0] port_word;
   logic        port_valid;
 
-  // One word may be in the definition read, so a new one starts only while the
-  // output queue and the read hold two words at most.
-  assign space = 3'(queue_occupied[0]) + 3'(queue_occupied[1]) + 3'(queue_occupied[2]) + 3'(read_valid) <= 3'd2;
+  // Two words may be on their way through the definition read, so a new one starts
+  // only while the output queue and the read hold three words at most.
+  assign space = 3'(queue_occupied[0]) + 3'(queue_occupied[1]) + 3'(queue_occupied[2]) + 3'(queue_occupied[3])
+    + 3'(read_valid) + 3'(fetch_valid) <= 3'd3;
 
   tile_arbiter #(
     .WIDTH (BANKS)
@@ -92,7 +99,7 @@ module tile_road
     end
   end
 
-  // definition read
+  // granted word
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
@@ -117,32 +124,70 @@ module tile_road
     end
   end
 
+  // definition memories, their inputs registered
+  logic [BANKS-1:0]      definition_enable;
+  logic [BANKS-1:0]      definition_write;
+  logic [BANKS-1:0][7:0] definition_address;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      definition_enable <= '0;
+      definition_write <= '0;
+    end else begin
+      definition_enable <= config_select | grant;
+      definition_write <= config_select & {BANKS{config_write}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      definition_address[b] <= config_select[b] ? config_row : bank_id[b][8:1];
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_definition
     sram_256x128 u_definition (
       .clk        (clk),
-      .enable     (config_select[b] || grant[b]),
-      .write      (config_select[b] && config_write),
-      .address    (config_select[b] ? config_row : bank_id[b][8:1]),
+      .enable     (definition_enable[b]),
+      .write      (definition_write[b]),
+      .address    (definition_address[b]),
       .write_data (config_data),
       .read_data  (definition_data[b])
     );
   end
 
+  // word in the read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_last <= read_last;
+    fetch_parity <= read_parity;
+    fetch_pattern <= read_pattern;
+    fetch_mask <= read_mask;
+    fetch_bank <= read_bank;
+  end
+
   logic [127:0] definition_row;
   logic [63:0]  definition;
 
-  assign definition_row = definition_data[read_bank];
-  assign definition = read_pattern[2] ? definition_row[127:64] : definition_row[63:0];
-  assign read_word = {read_last, read_parity, read_pattern, read_mask, read_last ? 64'h0 : definition};
+  assign definition_row = definition_data[fetch_bank];
+  assign definition = fetch_pattern[2] ? definition_row[127:64] : definition_row[63:0];
+  assign read_word = {fetch_last, fetch_parity, fetch_pattern, fetch_mask, fetch_last ? 64'h0 : definition};
 
   // output queue
   tile_queue #(
-    .DEPTH (3),
+    .DEPTH (4),
     .WIDTH (WORD_BITS)
   ) u_output (
     .clk           (clk),
     .reset         (reset),
-    .push          (read_valid),
+    .push          (fetch_valid),
     .push_data     (read_word),
     .pop           (road_ready),
     .head_valid    (port_valid),
@@ -152,7 +197,8 @@ module tile_road
   );
 
   assign road_valid = port_valid;
-  assign road_last = port_word[WORD_BITS-1];
+  // The head entry has no reset, so the marker is qualified by the head's valid bit.
+  assign road_last = port_valid && port_word[WORD_BITS-1];
   assign road_parity = port_word[WORD_BITS-2];
   assign road_pattern = port_word[WORD_BITS-3 -: ID_BITS];
   assign road_mask = port_word[DEF_BITS +: 6];

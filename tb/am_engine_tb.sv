@@ -821,6 +821,27 @@ module am_engine_tb;
     $display("read back %0d rows", readback_address.size());
   endtask
 
+  // Status registers of every tile through the tile window: no tile drops a road,
+  // and with THRESHOLD at 0xFFFF every road sent ends as a track or a fitter drop.
+  task automatic check_tile_status(input int roads);
+    logic [31:0] data;
+    int sent;
+    sent = 0;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      apb_read({1'b1, 1'b0, 3'd0, 3'(tile), 4'd15, 8'd0, 2'd0, 2'd0}, data);
+      if (data !== 32'd0) begin
+        fail($sformatf("tile %0d reports %0d dropped roads", tile, data));
+      end
+      apb_read({1'b1, 1'b0, 3'd0, 3'(tile), 4'd15, 8'd1, 2'd0, 2'd0}, data);
+      sent += int'(data);
+    end
+    if (threshold_value != 16'hFFFF) begin
+      fail("the roads sent can only be predicted with THRESHOLD at 0xFFFF");
+    end else if (sent != roads) begin
+      fail($sformatf("the tiles report %0d roads sent, expected %0d", sent, roads));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -996,6 +1017,8 @@ module am_engine_tb;
   task automatic running_accesses();
     logic [31:0] data;
     logic [23:0] address;
+    bit error;
+    bit done;
     apb_read(ADDRESS_CTRL, data);
     if (data[0] !== 1'b1) begin
       fail($sformatf("CTRL reads %h while enabled", data));
@@ -1021,6 +1044,14 @@ module am_engine_tb;
     apb_read(24'h000020, data, 1'b1);
     apb_read(24'h010000, data, 1'b1);
     apb_write(24'h80E000, 32'd0, 1'b1);
+
+    // A clear while enabled must leave the memories alone, which the later tracks
+    // show. Whether the write errs is not specified, so only CTRL is checked here.
+    apb_transfer(1'b1, ADDRESS_CTRL, 32'h3, data, error, done);
+    apb_read(ADDRESS_CTRL, data);
+    if (data[1:0] !== 2'b01) begin
+      fail($sformatf("CTRL reads %h after a clear while enabled", data));
+    end
   endtask
 
   // apb_presetn alone in each apb_pclk cycle of a register write in turn. The
@@ -1076,8 +1107,55 @@ module am_engine_tb;
     end
   endtask
 
+  // apb_presetn alone in each apb_pclk cycle of a tile memory read in turn, which
+  // abandons the request while the core waits for the tile. A read of the same word
+  // in the first cycle after each release must return it.
+  task automatic apb_reset_read_sweep();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [23:0] address;
+    bit error;
+    bit done;
+    int length;
+    address = readback_address[0];
+    address[3:2] = 2'd0;
+    apb_read(address, data);
+    length = apb_last_cycles;
+    for (int offset = 0; offset <= length + 1; offset++) begin
+      fork
+        begin
+          apb_transfer(1'b0, address, 32'd0, read_data, error, done);
+        end
+        begin
+          @(posedge apb_pclk);
+          repeat (offset) @(posedge apb_pclk);
+          #1.0;
+          apb_abort = 1'b1;
+          apb_presetn = 1'b0;
+        end
+      join
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      repeat (4) @(posedge apb_pclk);
+      @(negedge apb_pclk);
+      apb_abort = 1'b0;
+      apb_presetn = 1'b1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = address;
+      apb_transfer(1'b0, address, 32'd0, data, error, done, 1'b1);
+      if (!done || error || data !== readback_value[0][31:0]) begin
+        fail($sformatf("apb_presetn in cycle %0d of a read of %h: read after release gives %h (error %b), expected %h",
+                       offset, address, data, error, readback_value[0][31:0]));
+      end
+    end
+  endtask
+
   // rst_n alone in a clk cycle of a register write in turn. The write is pending or is
   // executed again after the reset, unless it completed before the reset.
+  int reset_step = 1;
+
   task automatic core_reset_sweep();
     logic [31:0] read_data;
     logic [31:0] data;
@@ -1088,7 +1166,7 @@ module am_engine_tb;
     realtime write_done_time;
     int span;
     span = 16 * apb_last_cycles;
-    for (int offset = 0; offset < span; offset += 3) begin
+    for (int offset = 0; offset < span; offset += reset_step) begin
       value = 32'h0000_3000 + offset;
       release_time = 0;
       fork
@@ -1289,6 +1367,7 @@ module am_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("reset_step=%d", reset_step));
     if ($value$plusargs("seed=%d", seed)) begin
       core_random = core_random ^ seed;
       apb_random = apb_random ^ (seed * 7919);
@@ -1365,6 +1444,7 @@ module am_engine_tb;
         check_counters(1'b0);
         apb_write(ADDRESS_CTRL, 32'd0);
         check_readback();
+        check_tile_status(meta[12] + meta[9]);
         ready_mode = 1;
         start_second_pass();
         apply_register_config();
@@ -1405,6 +1485,7 @@ module am_engine_tb;
         apb_write(ADDRESS_CTRL, 32'd0);
         check_readback();
         apb_reset_sweep();
+        apb_reset_read_sweep();
         core_reset_sweep();
         apb_write(ADDRESS_THRESHOLD, 32'h0000_FFFF);
         start_second_pass();

@@ -723,6 +723,27 @@ module am_tile_tb;
     end
   endtask
 
+  // Writes to undefined memory codes are ignored, so they leave the staging register
+  // alone: a definition row staged around them reads back as staged.
+  task automatic check_ignored_writes();
+    logic [127:0] row;
+    logic [31:0] data;
+    row = {32'h3C5A_0F96, 32'hA5C3_1E87, 32'h5A3C_F069, 32'hC396_781E};
+    for (int word = 0; word < 3; word++) begin
+      cfg_command(1'b1, {4'd6, 8'd201, 2'(word)}, row[32 * word +: 32]);
+      cfg_command(1'b1, {4'(10 + word), 8'd201, 2'(word)}, ~row[32 * word +: 32]);
+    end
+    cfg_command(1'b1, {4'd13, 8'd201, 2'd3}, 32'hFFFF_FFFF);
+    cfg_command(1'b1, {4'd6, 8'd201, 2'd3}, row[127:96]);
+    for (int word = 0; word < 4; word++) begin
+      cfg_read({4'd6, 8'd201, 2'(word)}, data);
+      if (data !== row[32 * word +: 32]) begin
+        fail($sformatf("row staged around writes to undefined memory codes reads %h in word %0d, expected %h", data,
+                       word, row[32 * word +: 32]));
+      end
+    end
+  endtask
+
   task automatic check_status(input int dropped);
     logic [31:0] data;
     cfg_read({MEMORY_STATUS, 8'd0, 2'd0}, data);
@@ -865,6 +886,7 @@ module am_tile_tb;
         wait_done();
         check_status(meta[9]);
         check_readback();
+        check_ignored_writes();
       end
 
       "forward": begin
