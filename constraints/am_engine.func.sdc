@@ -57,6 +57,14 @@ set_input_delay {*}$core_clock -min 0 [concat $core_scan_inputs [get_ports scan_
 set_output_delay {*}$core_clock -max 300 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
+# The chain ports are only shifted in the shift mode. Here they carry nothing that
+# is captured or strobed, and the wires to the upper tiles run 600 um, so setup
+# gets two periods and hold stays at the same edge.
+set_multicycle_path -setup 2 -from $core_scan_inputs
+set_multicycle_path -hold 1 -from $core_scan_inputs
+set_multicycle_path -setup 2 -to $core_scan_outputs
+set_multicycle_path -hold 1 -to $core_scan_outputs
+
 # APB clock interface
 set apb_clock [at_mean_arrival apb_pclk]
 

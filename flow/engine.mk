@@ -1,6 +1,6 @@
 # am_engine rules: synthesis with the tiles as black boxes, then the layout stages
 
-.PHONY: synth-engine floorplan-engine place-engine engine early-engine check-floorplan check-floorplan-fails clean-engine
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine engine early-engine check-floorplan check-floorplan-fails clean-engine
 
 ENGINE_TOP_FILE ?= rtl/am_engine.sv
 ENGINE_RTL := rtl/am_pkg.sv $(filter-out rtl/am_pkg.sv rtl/am_engine.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -22,6 +22,7 @@ $(ENGINE_DIR)/synth.inputs: FORCE
 $(ENGINE_NETLIST): export SYNTH_TOP = am_engine
 $(ENGINE_NETLIST): export SYNTH_FILES = $(ENGINE_RTL)
 $(ENGINE_NETLIST): export SYNTH_SDC = $(ENGINE_SDC)
+$(ENGINE_NETLIST): export SYNTH_RESETS = rst_n apb_presetn
 $(ENGINE_NETLIST): export SYNTH_NETLIST = $(ENGINE_NETLIST)
 $(ENGINE_NETLIST): export SYNTH_REPORTS = $(SYNTH_BUILD)/am_engine
 $(ENGINE_NETLIST): export SYNTH_THREADS = $(THREADS)
@@ -33,7 +34,7 @@ $(ENGINE_NETLIST): $(ENGINE_DIR)/synth.inputs
 synth-engine: $(ENGINE_NETLIST)
 
 # layout stages, each from the database of the one before
-ENGINE_STAGES := $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_DIR)/3_place.odb
+ENGINE_STAGES := $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/5_route.odb
 $(ENGINE_STAGES): export DESIGN = am_engine
 $(ENGINE_STAGES): export RESULTS = $(ENGINE_DIR)
 $(ENGINE_STAGES): export NETLIST = $(ENGINE_NETLIST)
@@ -58,6 +59,18 @@ $(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/2_floorplan.odb FORCE
 $(ENGINE_DIR)/3_place.odb: $(ENGINE_DIR)/place.inputs
 	$(call run_stage,flow/engine/place.tcl,$(ENGINE_DIR)/logs/3_place.log)
 place-engine: $(ENGINE_DIR)/3_place.odb
+
+$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(ENGINE_DIR)/3_place.odb $(ENGINE_COMMON) flow/common/clock.tcl flow/engine/cts.tcl,$(ENGINE_STAGE_WORDS))
+$(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/cts.inputs
+	$(call run_stage,flow/engine/cts.tcl,$(ENGINE_DIR)/logs/4_cts.log)
+cts-engine: $(ENGINE_DIR)/4_cts.odb
+
+$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(ENGINE_DIR)/4_cts.odb $(ENGINE_COMMON) flow/engine/route.tcl,$(ENGINE_STAGE_WORDS))
+$(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/route.inputs
+	$(call run_stage,flow/engine/route.tcl,$(ENGINE_DIR)/logs/5_route.log)
+route-engine: $(ENGINE_DIR)/5_route.odb
 
 engine: place-engine
 

@@ -91,3 +91,25 @@ proc attach_memory_clocks {detached port buffer_name levels_above} {
     }
     return $count
 }
+
+# Clock arrival at every memory clock pin against the spread of the registers' own,
+# at the slow corner, written to a report.
+proc report_memory_clocks {file} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} { error "no register clock pin found" }
+    set arrivals [lsort -real $arrivals]
+    set count [llength $arrivals]
+    set median [lindex $arrivals [expr {$count / 2}]]
+    set report [open $file w]
+    puts $report [format "registers %d  earliest %.1f  median %.1f  latest %.1f ps" $count \
+        [lindex $arrivals 0] $median [lindex $arrivals end]]
+    foreach iterm [memory_clock_pins] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        puts $report [format "%-52s %7.1f ps  %+6.1f ps from the median" $name $arrival [expr {$arrival - $median}]]
+    }
+    close $report
+}

@@ -60,10 +60,11 @@ foreach name $tiles {
 }
 
 # Band memories
-# The hit store stands in two groups of three layers at the band's outer ends,
-# directory above hit list, with the pin edge turned towards the fitter in the
-# middle. The constants memory faces the keep-out from the east, beside the
-# fitter's multipliers.
+# The fitter fills the ring around the keep-out, and the memories stand just outside it
+# with their pin edges turned towards it. The hit store is two groups of three layers,
+# directory above hit list: layers 0 to 2 west of the ring, turned MY, and layers 3 to 5
+# east of the constants memory, which faces the keep-out from the east beside the fitter's
+# multipliers.
 set store [instances_of fakeram_256x64]
 set constants [instances_of fakeram_256x128]
 if {[llength $store] != 12 || [llength $constants] != 1} {
@@ -72,28 +73,33 @@ if {[llength $store] != 12 || [llength $constants] != 1} {
 set store_master [[$block findInst [lindex $store 0]] getMaster]
 set store_width [micron [$store_master getWidth]]
 set store_height [micron [$store_master getHeight]]
+set constants_master [[$block findInst $constants] getMaster]
+set constants_width [micron [$constants_master getWidth]]
+set constants_height [micron [$constants_master getHeight]]
 set column_pitch [snap [expr {$store_width + $store_channel}] $grid_x]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 set lower_y [snap [expr {$band_middle - $store_height - 1}] 0.27]
 set upper_y [snap [expr {$band_middle + 1}] 0.27]
+
+set constants_x [snap [expr {[lindex $keepout 2] + $constants_gap}] $grid_x]
+set constants_y [snap [expr {$band_middle - $constants_height / 2}] 0.27]
+place_macro -macro_name $constants -location [list $constants_x $constants_y] -orientation R0 -exact
+
+set west_inner_x [expr {floor(([lindex $keepout 0] - $fitter_ring - $store_width) / $grid_x) * $grid_x}]
+set east_inner_x [expr {ceil(($constants_x + $constants_width + $store_channel) / $grid_x) * $grid_x}]
 set column 0
 foreach {directory list} $store {
     if {$column < 3} {
-        set x [expr {$column * $column_pitch}]
+        set x [expr {$west_inner_x - (2 - $column) * $column_pitch}]
         set orient MY
     } else {
-        set x [expr {floor(($die_width - $store_width - ($column - 3) * $column_pitch) / 0.054) * 0.054}]
+        set x [expr {$east_inner_x + ($column - 3) * $column_pitch}]
         set orient R0
     }
     place_macro -macro_name $directory -location [list $x $upper_y] -orientation $orient -exact
     place_macro -macro_name $list -location [list $x $lower_y] -orientation $orient -exact
     incr column
 }
-
-set constants_height [micron [[[$block findInst $constants] getMaster] getHeight]]
-set constants_x [snap [expr {[lindex $keepout 2] + $constants_gap}] $grid_x]
-set constants_y [snap [expr {$band_middle - $constants_height / 2}] 0.27]
-place_macro -macro_name $constants -location [list $constants_x $constants_y] -orientation R0 -exact
 
 # Monitor keep-out
 # Rows are cut around it as well as blocked, so that no tap, endcap or rail is
@@ -149,6 +155,24 @@ place_pin -pin_name clk -layer M5 -location [list $clock_x 0.1] -pin_size {0.024
 set_io_pin_constraint -pin_names [get_ports {hit_* apb_* scan_* rst_n}] -region bottom:*
 set_io_pin_constraint -pin_names [get_ports {track_*}] -region top:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Track port reset synchronizer
+# Its output masks track_valid, at the top edge, while rst_n enters at the bottom.
+# A region in the spine splits the 730 um between the rst_n bound of one period
+# and the track port's own budget.
+set region [odb::dbRegion_create $block track_port_reset]
+$region setRegionType INCLUSIVE
+lassign [lmap value $track_reset_region { expr {round($value * $dbu)} }] region_x1 region_y1 region_x2 region_y2
+odb::dbBox_create $region $region_x1 $region_y1 $region_x2 $region_y2
+set group [odb::dbGroup_create $region track_port_reset]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match u_track_port_reset.* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {!$members} { error "no instance of u_track_port_reset found" }
 
 # Scan flops
 # Synchronizer stages stay plain flops, since a scan path would give their

@@ -79,6 +79,32 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
+
+# rst_n is bounded by one period to the track port's reset synchronizer, 480 um up
+# the spine, which setup repair leaves to the small buffers of the slew repair. The
+# buffers of that wire are made the largest, as on a clock trunk, and later repairs
+# are kept off them.
+set strong_buffer [[ord::get_db] findMaster $rst_buffer]
+set nets [list [port_net $block rst_n]]
+set resized 0
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            $inst swapMaster $strong_buffer
+            $inst setDoNotTouch 1
+            incr resized
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set nets $next
+}
+puts "rst_n buffers made $rst_buffer: $resized"
+
 detailed_placement
 check_placement
 

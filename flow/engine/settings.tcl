@@ -11,26 +11,49 @@ set channel_steps 1
 set band_steps 11
 set spine_steps 17
 
+# region of the track port's reset synchronizer, in the spine beside tiles 4 and 5
+set track_reset_region {212 480 238 492}
+
 # monitor keep-out, blocked for cells and for wires on M1 to M7
 set keepout {200 345 250 395}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
-# band memories
+# band memories: the fitter's ring reaches this far west of the keep-out and the
+# constants memory stands this far east of it
 set store_channel 10.0
-set constants_gap 30.0
+set fitter_ring 45.0
+set constants_gap 40.0
 
 # scan: chains 0 to 7 run through the tiles, 8 and 9 hold the top's registers
 set synchronizer_pattern {*_sync.stage*}
 set core_chain 8
 set apb_chain 9
 set scan_enable_delay 300
+set scan_enable_cycles 13
 
 # routing and cells
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# the hit and track port registers must lie within 30 ps of the mean arrival
+set clock_max_skew 30
+# The band memories' clock pins face the fitter, so one level above the leaves
+# brings them in about with the flops.
+set memory_clock_buffer BUFx12_ASAP7_75t_R
+set memory_clock_levels {fakeram_256x128 1 fakeram_256x64 1}
+# delay of one level of the register tree, to turn the tiles' insertion delay into levels
+set clock_level_delay 50.0
+set rst_buffer BUFx12f_ASAP7_75t_SL
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set placement_density 0.55
 set hold_margin 10
 set setup_margin 0
+set routing_adjustment 0.25
+# fill and decap cells of every Vt, since each row piece takes the implant of its neighbours
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}

@@ -5,13 +5,13 @@ source flow/common/clock.tcl
 load_stage 3_place
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# tree, with clock wires estimated on M5 as behind it (see load_stage)
+# Tree, with clock wires estimated on M5 as behind it (see load_stage). The memories
+# stay on it as sinks: the builder brings them in somewhat ahead of the registers on a
+# branch of their own and leaves the register tree balanced. Their inputs all come
+# from registers, so the early edge costs little setup and eases their 50 ps hold.
 set_wire_rc -clock -layer M5
-set detached [detach_memory_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
-set attached [attach_memory_clocks $detached clk $memory_clock_buffer $memory_clock_levels]
 global_connect
-puts "memory clock pins on the register tree: $attached"
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
@@ -29,5 +29,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $results/reports/4_cts_skew.txt
+report_memory_clocks $results/reports/4_cts_memory_clocks.txt
 report_stage 4_cts
 save_stage 4_cts

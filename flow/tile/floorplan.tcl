@@ -32,7 +32,8 @@ set memory_master [[lindex $memories 0] getMaster]
 set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
 set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
 # Bottom on a row and on the M4 grid. A strip of rows stays free above the memories
-# for the buffers that drive their clock pins, which sit at the top of the pin edge.
+# for the registers and clock cells that drive their control pins, which sit at the
+# top of the pin edge.
 set memory_y [expr {floor(($die_height - $memory_height - $clock_strip) / 2.16) * 2.16}]
 set memory_top [expr {$memory_y + $memory_height}]
 set x 0.0

@@ -18,7 +18,7 @@ detailed_placement
 
 # timing repair before the tree
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

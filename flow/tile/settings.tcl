@@ -10,6 +10,7 @@ set utilization_target 0.62
 set pin_channel 4.32
 # Backs of neighbouring pairs stay apart by more than the M4 spacing of their obstructions.
 set pair_gap 0.2
+# rows kept above the memory row for the registers and clock cells of the control pins
 set clock_strip 2.16
 set macro_halo 1.08
 set bitmap_pitch 30.24
@@ -29,11 +30,6 @@ set max_layer M6
 set clock_min_layer M4
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-# The 256x128 clock pins lie 80 um from the logic, at the top of the memory row. Their
-# buffers hang two levels above the leaves: the long wire and the buffer then bring
-# them in somewhat ahead of the flops, which eases hold at their 50 ps inputs.
-set memory_clock_buffer BUFx12_ASAP7_75t_R
-set memory_clock_levels {fakeram_256x128 2 fakeregfile_64x64 1}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 # fill and decap cells of every Vt, since each row piece takes the implant of its neighbours
@@ -42,6 +38,11 @@ foreach vt {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
 set placement_density 0.70
-set hold_margin 10
+# The timing aim of the repair already holds what switching neighbours take from hold
+# slack, so a margin on top of it would be paid twice.
+set hold_margin 0
 set setup_margin 0
+# Placement is timed with an ideal clock, so its repair keeps room for the skew of the
+# tree and the derate on its branches, which took about 60 ps at the tree.
+set place_setup_margin 40
 set routing_adjustment 0.25
