@@ -140,7 +140,8 @@ include flow/engine.mk
 ENGINE_CHECK_STAGE ?= 3_place
 ENGINE_CHECK_ENV = DESIGN=am_engine RESULTS=$(ENGINE_DIR) NETLIST=$(ENGINE_NETLIST) SDC_FUNC=$(ENGINE_SDC) \
   SDC_SHIFT=$(ENGINE_SHIFT_SDC) SETTINGS=flow/engine/settings.tcl BLOCK_LEFS=$(ENGINE_TILE_LEF) \
-  BLOCK_SLOW_LIBS="$(ENGINE_TILE_SLOW_LIBS)" BLOCK_FAST_LIBS="$(ENGINE_TILE_FAST_LIBS)" CHECK_STAGE=$(ENGINE_CHECK_STAGE)
+  BLOCK_SLOW_LIBS="$(ENGINE_TILE_SLOW_LIBS)" BLOCK_FAST_LIBS="$(ENGINE_TILE_FAST_LIBS)" CHECK_STAGE=$(ENGINE_CHECK_STAGE) \
+  CHECK_ROUTED=$(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),0,1)
 final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_check.tcl
 	$(call run_stage,flow/common/final_check.tcl,$(ENGINE_DIR)/logs/final_check.log,$(ENGINE_CHECK_ENV))
 	python3 flow/check_flow.py --design am_engine --log $(ENGINE_DIR)/logs/final_check.log \

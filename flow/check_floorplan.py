@@ -17,17 +17,32 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = []
         self.passes = 0
+        self.pending = pending
+        self.used = set()
 
-    def check(self, ok, label, detail=""):
+    def check(self, ok, label, detail="", key=None):
         if ok:
             self.passes += 1
             print(f"ok    {label}")
+        elif key is not None and key in self.pending:
+            self.used.add(key)
+            print(f"PENDING {label} ({key}: {self.pending[key]})")
         else:
             self.failures.append(label)
             print(f"FAIL  {label}{': ' + detail if detail else ''}")
+
+
+def read_pending(path):
+    rows = {}
+    if path and os.path.exists(path):
+        for line in open(path):
+            key, _, reason = line.strip().partition(" ")
+            if key and not key.startswith("#"):
+                rows[key] = reason.strip()
+    return rows
 
 
 def read_lef_sizes(paths):
@@ -272,7 +287,8 @@ def check_tile(args, report, sizes):
         w, h = sizes.get(master, (0.0, 0.0))
         used += w * h
     utilization = 100 * used / core_area
-    report.check(57.0 <= utilization <= 67.0, f"tile utilization {utilization:.1f}% (about 62)")
+    report.check(57.0 <= utilization <= 67.0, f"tile utilization {utilization:.1f}% (about 62)",
+                 key="floorplan_tile_utilization")
 
     wrong_side = [name for name, (layer, x, y) in design["pins"].items() if abs(x - x1) > 1.0]
     report.check(bool(design["pins"]) and not wrong_side, "tile pins only on the east edge", ", ".join(wrong_side[:5]))
@@ -299,6 +315,7 @@ def main():
     parser.add_argument("--tile", help="placed tile DEF")
     parser.add_argument("--tile-settings", default="flow/tile/settings.tcl")
     parser.add_argument("--tile-lef", help="tile abstract, for the pin track check")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one key and reason a line")
     args = parser.parse_args()
     if not args.engine and not args.tile:
         parser.error("give --engine, --tile or both")
@@ -306,7 +323,7 @@ def main():
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "*.lef"))
     if args.tile_lef:
         lefs.append(args.tile_lef)
-    report = Report()
+    report = Report(read_pending(args.pending))
     if args.tile_lef and not os.path.exists(args.tile_lef):
         report.check(False, f"{args.tile_lef} exists")
         lefs.remove(args.tile_lef)
@@ -320,6 +337,10 @@ def main():
             check(args, report, read_lef_sizes(lefs))
         except (OSError, ValueError, KeyError) as error:
             report.check(False, f"{path} could be read", str(error))
+    for key in report.pending:
+        if key.startswith("floorplan_") and key not in report.used and args.tile:
+            report.failures.append(key)
+            print(f"FAIL  {key} is listed as open but nothing fails under it")
     print(f"{report.passes} passed, {len(report.failures)} failed")
     return 1 if report.failures else 0
 

@@ -353,7 +353,11 @@ module fitter
   // staging register
   always_ff @(posedge clk) begin
     if (command_valid && command_write && command_word != 2'd3) begin
-      staging[32*command_word +: 32] <= command_data;
+      for (int w = 0; w < 3; w++) begin
+        if (command_word == 2'(w)) begin
+          staging[32*w +: 32] <= command_data;
+        end
+      end
     end
   end
 

@@ -71,7 +71,11 @@ module hit_store
   // gives the parity that the tag belongs to.
   always_ff @(posedge clk) begin
     if (|lane_valid) begin
-      half_tag[TAG_BITS*(|(lane_valid & lane_parity)) +: TAG_BITS] <= side[49:36];
+      if (|(lane_valid & lane_parity)) begin
+        half_tag[TAG_BITS +: TAG_BITS] <= side[49:36];
+      end else begin
+        half_tag[0 +: TAG_BITS] <= side[49:36];
+      end
     end
   end
 

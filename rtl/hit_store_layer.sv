@@ -223,7 +223,11 @@ module hit_store_layer
       if (release_valid) begin
         end_of_event[release_parity] <= 1'b0;
         next_free[release_parity] <= '0;
-        row_valid[128*release_parity +: 128] <= '0;
+        if (release_parity) begin
+          row_valid[255:128] <= '0;
+        end else begin
+          row_valid[127:0] <= '0;
+        end
       end
     end
   end
@@ -283,7 +287,11 @@ module hit_store_layer
     directory_write = 1'b0;
     directory_address = {lookup_parity, lookup_ss[9:3]};
     directory_write_data = directory_row;
-    directory_write_data[8*current_ss[2:0] +: 8] = {1'b1, next_free[current_parity][6:0]};
+    for (int e = 0; e < 8; e++) begin
+      if (current_ss[2:0] == 3'(e)) begin
+        directory_write_data[8*e +: 8] = {1'b1, next_free[current_parity][6:0]};
+      end
+    end
     if (!lookup_valid) begin
       directory_address = {current_parity, current_ss[9:3]};
       if (state == DECIDE && store_done && !drop) begin
@@ -300,7 +308,11 @@ module hit_store_layer
     list_address = {lookup_parity_2, lookup_entry_2[6:0]};
     list_write_data = list_row;
     list_write_data[63:48] = {12'd0, list_count + 4'd1};
-    list_write_data[6*list_count[2:0] +: 6] = current_fine;
+    for (int k = 0; k < 8; k++) begin
+      if (list_count[2:0] == 3'(k)) begin
+        list_write_data[6*k +: 6] = current_fine;
+      end
+    end
     if (!list_busy) begin
       if (state == LIST_WRITE) begin
         list_address = {current_parity, list_row_index};

@@ -79,7 +79,11 @@ module tile_config
     if (reset) begin
       staging <= '0;
     end else if (stage_write) begin
-      staging[32*command_word +: 32] <= command_data;
+      for (int w = 0; w < 3; w++) begin
+        if (command_word == 2'(w)) begin
+          staging[32*w +: 32] <= command_data;
+        end
+      end
     end
   end
 
@@ -132,6 +136,12 @@ module tile_config
       memory_data <= {command_data, staging};
     end
   end
+
+  // The memories take a write one cycle after memory_write, from their own enable
+  // registers. The two-cycle constraint on the data pins holds only if the row register
+  // has not changed since the cycle before.
+  write_data_settled: assert property (@(posedge clk) disable iff (reset) $past(memory_write) |-> $stable(memory_data))
+    else $error("tile configuration: write data changed one cycle before a memory write");
 
   // status registers
   logic [31:0] dropped_count;

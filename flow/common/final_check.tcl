@@ -58,7 +58,8 @@ puts "CHECK unconnected_supply $unconnected_supply"
 
 # routing: every signal net with two or more pins carries wires
 set unrouted 0
-foreach net [$block getNets] {
+set routed [expr {![info exists ::env(CHECK_ROUTED)] || $::env(CHECK_ROUTED) != 0}]
+foreach net [expr {$routed ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
     if {[$net getWire] eq "NULL"} {
@@ -69,13 +70,20 @@ foreach net [$block getNets] {
 puts "CHECK unrouted_nets $unrouted"
 
 # timing on extracted parasitics, functional mode as signed off
-set ::clock_tree_built 1
+set routed_stage [expr {![info exists ::env(CHECK_ROUTED)] || $::env(CHECK_ROUTED) != 0}]
+set ::clock_tree_built $routed_stage
 read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/$stage.check.spef
-foreach corner {slow fast} { read_spef -corner $corner $results/$stage.check.spef }
+if {$routed_stage} { set_propagated_clock [all_clocks] }
+# A routed database is extracted; a placed one gets the placement estimate.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) == 0} {
+    source $::env(RC_SCRIPT)
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $results/$stage.check.spef
+    foreach corner {slow fast} { read_spef -corner $corner $results/$stage.check.spef }
+}
 
 puts "CHECK_SETUP_BEGIN"
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops

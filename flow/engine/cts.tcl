@@ -54,12 +54,13 @@ set mean [mean_clock_arrival clk slow]
 set port_registers [dict create]
 foreach {ports direction} {{hit_valid[*] hit_data[*] track_ready} from {hit_ready[*] track_valid track_data[*]} to} {
     if {$direction eq "from"} {
-        set cells [all_fanout -from [get_ports $ports] -endpoints_only -only_cells]
+        set cells [get_fanout -from [get_ports $ports] -endpoints_only -only_cells]
     } else {
-        set cells [all_fanin -to [get_ports $ports] -startpoints_only -only_cells]
+        set cells [get_fanin -to [get_ports $ports] -startpoints_only -only_cells]
     }
     foreach cell $cells {
-        if {[get_property $cell is_sequential]} { dict set port_registers [get_full_name $cell] 1 }
+        set name [get_full_name $cell]
+        if {$name ne "" && [llength [get_pins -quiet $name/CLK]]} { dict set port_registers $name 1 }
     }
 }
 set report [open $results/reports/4_cts_arrival.txt w]
