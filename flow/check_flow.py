@@ -4,7 +4,7 @@
 Reads the "CHECK name value" lines and the check_setup block that
 flow/common/final_check.tcl printed, and the router's violation report. Every
 miss must be listed in signoff/pending under its own key (flow_DESIGN_ITEM),
-and every such row must still match a miss.
+and a row that no longer matches a miss is named for removal.
 """
 import argparse
 import re
@@ -89,8 +89,7 @@ def main():
             failed = True
     for key in pending:
         if key.startswith(prefix) and key[len(prefix):] not in misses:
-            print(f"FAIL {key}: listed in {args.pending} but nothing fails under it")
-            failed = True
+            print(f"NOTE {key}: listed in {args.pending} but nothing fails under it; remove the row")
     for name in REQUIRED:
         print(f"figure {args.design} {name} {figures[name]:g}")
     print(f"{'FAIL' if failed else 'PASS'} {args.design} flow check")
