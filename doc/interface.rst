@@ -92,7 +92,7 @@ A write of word 0, 1 or 2 of memory codes 0 to 9 stores the data in the staging
 register at bits 32w+31:32w. Any write to code 14 starts the clear.
 A write of word 3 writes the row ``{cfg_wdata, staging}`` into the memory. A read returns
 bits 32w+31:32w of the row in ``cfg_rdata`` with ``cfg_rvalid``, 2 to 6 cycles after the
-command. A write to an undefined memory code is ignored; a read of one returns zero.
+command (5 as built). A write to an undefined memory code is ignored; a read of one returns zero.
 
 Engine registers
 ----------------

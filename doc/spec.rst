@@ -302,9 +302,10 @@ Fitter (band, around the monitor)
   leaves after every track of e and costs no fit cycle. The order of tracks inside an
   event is free; it follows the merge.
 
-  The hit store answers a lookup in four cycles. The fitter keeps one lookup
-  outstanding and two looked-up roads waiting, so a road with one combination still
-  takes six cycles as long as the answer comes within five.
+  The hit store answers a lookup in five cycles, the last register sitting beside the
+  fitter. The fitter keeps one lookup outstanding and two looked-up roads waiting, so a
+  road with one combination still takes six cycles as long as the answer comes within
+  five.
 
 Track output (top strip)
   A registered 128-bit valid/ready port, with a skid register, so ``track_ready`` only
@@ -380,8 +381,9 @@ synchronizer of its own clock, and all other registers are reset synchronously.
 register per row up the spine), hit store, merge, fitter, track output, the registers
 and the core side of the APB handshake. Tiles then clear their bitmaps for 64 cycles
 with ``bc_stop`` set. While the core is in reset ``hit_ready`` and ``track_valid`` are
-low: each is its port register ANDed with the output of a reset synchronizer beside the
-port, which asserts at once, so they fall with ``rst_n`` even before the first clock
+low: each is its port register ANDed with the output of a reset synchronizer of its own
+(the track port's stands in the spine at y 480 to 492 um, where its wire to rst_n and
+to the port both fit in a cycle), which asserts at once, so they fall with ``rst_n`` even before the first clock
 edge, and an APB transfer stays pending (``apb_pready`` low) until the core has left
 reset and executed it. A request that the reset interrupted is executed again from the
 start, which repeats a write with the same value.
