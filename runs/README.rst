@@ -18,6 +18,15 @@ tile-flow-1         am_tile        placement   -31     -0.18    -27     -       
 tile-flow-1         am_tile        clock tree  -86     -31.5    -37     -         -
 tile-flow-1         am_tile        global rt.  -244    -155     -8      0         -      69% util.
 tile-flow-1         am_tile        detail rt.  -166    -19.3    -4      -         0                        extracted, final flow check
+tile-flow-2         am_tile        placement   +44     0        -32     -         -      67.2% util.       `tile_closure.rst`_
+tile-flow-2         am_tile        clock tree  -28     -4.4     -30     -         -
+tile-flow-2         am_tile        global rt.  -126    -8.5     -24     0         -
+tile-flow-2         am_tile        detail rt.  -9.2    -0.14    -17.8   -         0                        extracted, final flow check
+place-engine-0      am_engine      placement   -350    -415     -26     -         -                        `engine_placement.rst`_
+place-engine-4      am_engine      placement   -135    -73      -32     -         -      13.3% of rows
+place-engine-5      am_engine      placement   -175    -147     -27     -         -      13.3% of rows     final check estimate: -270
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
+.. _tile_closure.rst: tile_closure.rst
+.. _engine_placement.rst: engine_placement.rst
