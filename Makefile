@@ -111,7 +111,7 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-bench:
-	signoff run signoff/am_tile.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_CI)/am_tile
+	signoff run signoff/am_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_CI)/am_tile
 	signoff run signoff/am_engine.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_CI)/am_engine
 
 ci-tile:
