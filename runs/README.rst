@@ -22,6 +22,11 @@ tile-flow-2         am_tile        placement   +44     0        -32     -       
 tile-flow-2         am_tile        clock tree  -28     -4.4     -30     -         -
 tile-flow-2         am_tile        global rt.  -126    -8.5     -24     0         -
 tile-flow-2         am_tile        detail rt.  -9.2    -0.14    -17.8   -         0                        extracted, final flow check
+tile-ci-1           am_tile        placement   -34     -4.1     -24     -         -                        CI at 18fcab0, clean clone
+tile-ci-1           am_tile        clock tree  -43     -6.7     -50     -         -
+tile-ci-1           am_tile        global rt.  -94     -18.2    -6      0         -
+tile-ci-1           am_tile        detail rt.  -73.9   -17.9    -3.9    -         0                        extracted, final flow check
+place-engine-ci-1   am_engine      placement   -305    -183     -28     -         -                        CI at 18fcab0, final check estimate
 place-engine-0      am_engine      placement   -350    -415     -26     -         -                        `engine_placement.rst`_
 place-engine-4      am_engine      placement   -135    -73      -32     -         -      13.3% of rows
 place-engine-5      am_engine      placement   -175    -147     -27     -         -      13.3% of rows     final check estimate: -270
