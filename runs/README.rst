@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner for setup and the
 fast corner for hold, in ps; TNS in ns. "Synthesis" rows give the synthesis tool's own
-estimate. The layout pictures ``am_tile.png`` and ``am_engine.png`` are written by
+estimate. "33s" counts gcell edges over the adjusted capacity that still had free tracks. The layout pictures ``am_tile.png`` and ``am_engine.png`` are written by
 ``make pictures`` from the last stage of each level.
 
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
@@ -22,11 +22,11 @@ tile-flow-2         am_tile        placement   +44     0        -32     -       
 tile-flow-2         am_tile        clock tree  -28     -4.4     -30     -         -
 tile-flow-2         am_tile        global rt.  -126    -8.5     -24     0         -
 tile-flow-2         am_tile        detail rt.  -9.2    -0.14    -17.8   -         0                        extracted, final flow check
-tile-ci-1           am_tile        placement   -34     -4.1     -24     -         -                        CI at 18fcab0, clean clone
-tile-ci-1           am_tile        clock tree  -43     -6.7     -50     -         -
-tile-ci-1           am_tile        global rt.  -94     -18.2    -6      0         -
+tile-ci-1           am_tile        placement   +24.7   0        -32.4   -         -                        CI at 3af033c, clean clone
+tile-ci-1           am_tile        clock tree  -46.0   -10.1    -10.6   -         -
+tile-ci-1           am_tile        global rt.  -101.9  -44.4    -4.7    0         -
 tile-ci-1           am_tile        detail rt.  -73.9   -17.9    -3.9    -         0                        extracted, final flow check
-place-engine-ci-1   am_engine      placement   -305    -183     -28     -         -                        CI at 18fcab0, final check estimate
+place-engine-ci-1   am_engine      placement   -308.4  -189.9   -27.6   -         -                        CI at 3af033c; final check: -305.4
 place-engine-0      am_engine      placement   -350    -415     -26     -         -                        `engine_placement.rst`_
 place-engine-4      am_engine      placement   -135    -73      -32     -         -      13.3% of rows
 place-engine-5      am_engine      placement   -175    -147     -27     -         -      13.3% of rows     final check estimate: -270
