@@ -46,10 +46,30 @@ module am_tile_tb;
   logic [31:0] cfg_rdata;
   logic        scan_out;
 
+  // The inputs reach the tile a little after the clock edge. Driven on the edge
+  // itself, they would race a netlist's clock tree in a simulation without delays.
+  localparam real INPUT_DELAY_NS = 0.05;
+
+  logic        dut_rst_n;
+  logic [83:0] dut_bc_lane;
+  logic        dut_road_ready;
+  logic        dut_cfg_valid;
+  logic        dut_cfg_write;
+  logic [13:0] dut_cfg_addr;
+  logic [31:0] dut_cfg_wdata;
+
+  assign #(INPUT_DELAY_NS) dut_rst_n = rst_n;
+  assign #(INPUT_DELAY_NS) dut_bc_lane = bc_lane;
+  assign #(INPUT_DELAY_NS) dut_road_ready = road_ready;
+  assign #(INPUT_DELAY_NS) dut_cfg_valid = cfg_valid;
+  assign #(INPUT_DELAY_NS) dut_cfg_write = cfg_write;
+  assign #(INPUT_DELAY_NS) dut_cfg_addr = cfg_addr;
+  assign #(INPUT_DELAY_NS) dut_cfg_wdata = cfg_wdata;
+
   am_tile dut (
     .clk             (clk),
-    .rst_n           (rst_n),
-    .bc_lane         (bc_lane),
+    .rst_n           (dut_rst_n),
+    .bc_lane         (dut_bc_lane),
     .bc_stop         (bc_stop),
     .road_valid      (road_valid),
     .road_last       (road_last),
@@ -57,11 +77,11 @@ module am_tile_tb;
     .road_pattern    (road_pattern),
     .road_mask       (road_mask),
     .road_definition (road_definition),
-    .road_ready      (road_ready),
-    .cfg_valid       (cfg_valid),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
+    .road_ready      (dut_road_ready),
+    .cfg_valid       (dut_cfg_valid),
+    .cfg_write       (dut_cfg_write),
+    .cfg_addr        (dut_cfg_addr),
+    .cfg_wdata       (dut_cfg_wdata),
     .cfg_rvalid      (cfg_rvalid),
     .cfg_rdata       (cfg_rdata),
     .scan_en         (1'b0),
