@@ -42,8 +42,8 @@ Tile ports
 ----------
 
 All tile ports are synchronous to ``clk``, and every one is registered inside the tile
-except ``road_ready``, which steers the load enables of the road output queue directly
-because a registered ready would send words twice.
+except ``road_ready``, which selects what the road output register and its skid
+register load, because a registered ready would send words twice.
 
 ==================  ======  =====  ===========================================
 Port                Dir     Bits   Meaning

@@ -98,9 +98,11 @@ Tile operation
 
 Input registers and layer queues
   The six lanes are registered at the pin edge. Each valid lane word enters its layer's
-  queue of 16 words. ``bc_stop[layer]`` is a register that is set while that queue
-  holds 8 or more words. At most 8 words can still arrive after the stop is raised
-  (see the stop path under Broadcast), so a queue never overflows. ``bc_stop`` is also
+  queue of 11 words. ``bc_stop[layer]`` is a register that is set while that queue
+  holds 3 or more words. At most 8 words can still arrive after the stop is raised
+  (see the stop path under Broadcast), so a queue never overflows. The threshold of 3
+  is enough because the first word after the stop falls arrives 7 cycles later, and
+  the lookup spends at least 4 cycles on every word with a hit. ``bc_stop`` is also
   set on every layer from the first clock edge in reset and during the bitmap clear.
 
 Bin lookup (one per layer)
@@ -138,9 +140,10 @@ Bin lookup (one per layer)
   true roads, and the fitter drops the false ones (see Fitter).
 
 Crossbar
-  Each layer keeps one queue per bank (24 queues of 8 entries). Each bank takes at most
-  one entry a cycle, round-robin over the layers. A busy bank therefore does not block a
-  layer's IDs for other banks. The lookup stalls while any of its four bank queues
+  Each layer keeps one queue per bank (24 queues of 8 entries). The depth of 8 is the
+  smallest that keeps the bank-stress rate of the tile testbench at 4.0 updates a
+  cycle. Each bank takes at most one entry a cycle, round-robin over the layers. A busy
+  bank therefore does not block a layer's IDs for other banks. The lookup stalls while any of its four bank queues
   lacks room for the IDs of the row in hand.
 
 Bitmap banks (four)
@@ -186,8 +189,13 @@ Road queues and read (four)
   (pattern, mask and definition zero), and the next event becomes the oldest. Roads of
   a later event wait in their bank queues until then. The granted road reads
   definition memory b (row ID[10:3], half ID[2]) on its way to the road output
-  register. Behind the bank queues the road path holds up to four more roads while
-  ``road_ready`` is low.
+  register. A skid register sits behind the output register, and a word goes straight
+  into the output register when the skid is empty. ``road_ready`` only selects what the
+  output register and the skid's valid bit load, so it drives a single register.
+  Behind the bank queues the road path holds up to two more roads while ``road_ready``
+  is low, and a new road is granted only while at most one word is in the output
+  register, the skid and the two-cycle definition read. A tile therefore sends at most
+  one road every three cycles, well above its share of the fitter's rate.
 
 Configuration port
   Loads and reads the six bin tables and four definition memories, 32 bits at a time,
@@ -470,7 +478,7 @@ three cycles. The longest hop, from S2 in the band to the pins of tiles 6 and 7,
 
 Stop. A tile that raises its stop in cycle t stops the ingress from cycle t+3 on. The
 words issued up to then, together with those in the stations, are at most 8, which the
-8 free words of the 16-word layer queue absorb.
+8 free words of the 11-word layer queue absorb.
 
 Road return. A road in a tile's output register in cycle t is in its skid register in
 t+1, the 4:1 arbiter's register in t+2 and the fitter's input register in t+3, one

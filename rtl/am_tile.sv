@@ -87,12 +87,20 @@ module am_tile
     .road_sent        (road_sent)
   );
 
+  // Queue sizes. A layer's stop rises at LAYER_STOP words and at most 8 more words
+  // arrive before the ingress halts, which fixes LAYER_DEPTH. After the stop falls the
+  // next word takes 7 cycles to arrive, and a lookup spends at least 4 cycles on a
+  // word with a hit, so the LAYER_STOP - 1 words left keep it busy over that gap.
+  localparam int LAYER_STOP = 3;
+  localparam int LAYER_DEPTH = LAYER_STOP + 8;
+  localparam int CROSS_DEPTH = 8;
+
   // layer queues and lookups
   logic [LAYERS-1:0]                      word_valid;
   logic [LAYERS-1:0][SS_BITS+1:0]         word;
   logic [LAYERS-1:0]                      word_pop;
-  logic [LAYERS-1:0][15:0]                layer_occupied;
-  logic [LAYERS-1:0][15:0]                layer_occupied_next;
+  logic [LAYERS-1:0][LAYER_DEPTH-1:0]     layer_occupied;
+  logic [LAYERS-1:0][LAYER_DEPTH-1:0]     layer_occupied_next;
   logic [LAYERS-1:0][BANKS-1:0]           cross_push;
   logic [LAYERS-1:0][BANKS-1:0][9:0]      cross_push_data;
   logic [LAYERS-1:0][BANKS-1:0]           cross_room;
@@ -102,7 +110,7 @@ module am_tile
 
   for (genvar l = 0; l < LAYERS; l++) begin : g_layer
     tile_queue #(
-      .DEPTH (16),
+      .DEPTH (LAYER_DEPTH),
       .WIDTH (SS_BITS + 2)
     ) u_queue (
       .clk           (clk),
@@ -135,11 +143,11 @@ module am_tile
 
     // crossbar queues of this layer
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      logic [7:0] occupied;
-      logic [7:0] occupied_next;
+      logic [CROSS_DEPTH-1:0] occupied;
+      logic [CROSS_DEPTH-1:0] occupied_next;
 
       tile_queue #(
-        .DEPTH (8),
+        .DEPTH (CROSS_DEPTH),
         .WIDTH (10)
       ) u_cross (
         .clk           (clk),
@@ -153,10 +161,10 @@ module am_tile
         .occupied_next (occupied_next)
       );
 
-      assign cross_room[l][b] = !occupied[7];
+      assign cross_room[l][b] = !occupied[CROSS_DEPTH-1];
 
       logic unused_cross;
-      assign unused_cross = ^{occupied[6:0], occupied_next};
+      assign unused_cross = ^{occupied[CROSS_DEPTH-2:0], occupied_next};
     end
   end
 
@@ -192,7 +200,7 @@ module am_tile
   // stop bits
   always_ff @(posedge clk) begin
     for (int l = 0; l < LAYERS; l++) begin
-      bc_stop[l] <= reset || (|bank_clearing) || layer_occupied_next[l][7];
+      bc_stop[l] <= reset || (|bank_clearing) || layer_occupied_next[l][LAYER_STOP-1];
     end
   end
 

@@ -1,7 +1,8 @@
 // Road port. A round-robin arbiter takes roads of the oldest unfinished event from the
 // four bank queues, reads each road's definition on the way, and sends the event's last
-// word once every bank has passed it and its roads are out. Words wait in a four-entry
-// output queue whose head drives the port, so only that queue sees road_ready.
+// word once every bank has passed it and its roads are out. The port is driven by an
+// output register with a skid register behind it, and road_ready only selects what the
+// output register and the skid's valid bit load next.
 module tile_road
   import am_pkg::*;
 (
@@ -38,8 +39,6 @@ module tile_road
 
   localparam int WORD_BITS = 2 + ID_BITS + 6 + DEF_BITS;
 
-  logic [3:0]  queue_occupied;
-  logic [3:0]  queue_occupied_next;
   logic        space;
   logic        send_last;
   logic        last_ready;
@@ -59,11 +58,14 @@ module tile_road
   logic [WORD_BITS-1:0] read_word;
   logic [WORD_BITS-1:0] port_word;
   logic        port_valid;
+  logic        port_last;
+  logic        skid_valid;
 
   // Two words may be on their way through the definition read, so a new one starts
-  // only while the output queue and the read hold three words at most.
-  assign space = 3'(queue_occupied[0]) + 3'(queue_occupied[1]) + 3'(queue_occupied[2]) + 3'(queue_occupied[3])
-    + 3'(read_valid) + 3'(fetch_valid) <= 3'd3;
+  // only while the output register, the skid register and the read hold one word at
+  // most. A word then leaves every third cycle at best, which is far above the
+  // fitter's rate of one road in six cycles over eight tiles.
+  assign space = 3'(port_valid) + 3'(skid_valid) + 3'(read_valid) + 3'(fetch_valid) <= 3'd1;
 
   tile_arbiter #(
     .WIDTH (BANKS)
@@ -180,31 +182,72 @@ module tile_road
   assign definition = fetch_pattern[2] ? definition_row[127:64] : definition_row[63:0];
   assign read_word = {fetch_last, fetch_parity, fetch_pattern, fetch_mask, fetch_last ? 64'h0 : definition};
 
-  // output queue
-  tile_queue #(
-    .DEPTH (4),
-    .WIDTH (WORD_BITS)
-  ) u_output (
-    .clk           (clk),
-    .reset         (reset),
-    .push          (fetch_valid),
-    .push_data     (read_word),
-    .pop           (road_ready),
-    .head_valid    (port_valid),
-    .head_data     (port_word),
-    .occupied      (queue_occupied),
-    .occupied_next (queue_occupied_next)
-  );
+  // skid register behind the output register
+  logic [WORD_BITS-1:0] skid_word;
+  logic [WORD_BITS-1:0] fill_word;
+  logic [WORD_BITS-1:0] hold_word;
+  logic        fill_valid;
+  logic        fill_last;
+  logic        port_load;
+  logic        skid_take;
+  logic        skid_put;
+
+  assign port_load = !port_valid || road_ready;
+  assign skid_take = port_load && skid_valid;
+  assign skid_put = fetch_valid && !(port_load && !skid_valid);
+
+  // The fetched word is written to the skid register even when it goes straight to
+  // the output register. The skid is free then, and the write stays off road_ready.
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      skid_word <= read_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else if (skid_put != skid_take) begin
+      skid_valid <= skid_put;
+    end
+  end
+
+  // Both choices of the output register are formed ahead of road_ready, which then
+  // only selects between them, so the port input sees one multiplexer level.
+  assign fill_valid = skid_valid || fetch_valid;
+  assign fill_word = skid_valid ? skid_word : read_word;
+  assign hold_word = port_valid ? port_word : fill_word;
+  assign fill_last = fill_valid && fill_word[WORD_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= road_ready ? fill_valid : port_valid || fill_valid;
+    end
+  end
+
+  // The word's own marker has no reset, so a qualified copy drives road_last.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_last <= 1'b0;
+    end else begin
+      port_last <= road_ready ? fill_last : port_valid ? port_last : fill_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_word <= road_ready ? fill_word : hold_word;
+  end
 
   assign road_valid = port_valid;
-  // The head entry has no reset, so the marker is qualified by the head's valid bit.
-  assign road_last = port_valid && port_word[WORD_BITS-1];
+  assign road_last = port_last;
   assign road_parity = port_word[WORD_BITS-2];
   assign road_pattern = port_word[WORD_BITS-3 -: ID_BITS];
   assign road_mask = port_word[DEF_BITS +: 6];
   assign road_definition = port_word[DEF_BITS-1:0];
 
-  // roads sent, counted a cycle late so that road_ready only meets the output queue
+  // roads sent, counted a cycle late so that road_ready only meets the output register
   always_ff @(posedge clk) begin
     if (reset) begin
       road_sent <= 1'b0;
@@ -212,8 +255,5 @@ module tile_road
       road_sent <= port_valid && road_ready && !road_last;
     end
   end
-
-  logic unused_queue;
-  assign unused_queue = ^queue_occupied_next;
 
 endmodule
