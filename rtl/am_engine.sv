@@ -39,6 +39,10 @@ module am_engine
   logic         apb_reset_n;
   logic [3:0]   row_reset_n;
   logic         bottom_reset_n;
+  logic         station1_reset_n;
+  logic         config_reset_n;
+  logic         registers_reset_n;
+  logic         station2_reset_n;
   logic         band_reset_n;
   logic         top_reset_n;
 
@@ -88,10 +92,13 @@ module am_engine
   logic         current_parity;
   logic [1:0]   half_complete;
   logic [27:0]  half_tag;
-  logic         lookup_valid;
-  logic         lookup_parity;
+  logic [5:0]   lookup_valid;
+  logic [5:0]   lookup_parity;
   logic [59:0]  lookup_ss;
   logic         result_valid;
+  logic [5:0]   result_hit;
+  logic         result_kept;
+  logic [2:0]   result_missing;
   logic [23:0]  result_count;
   logic [287:0] result_fine;
   logic         release_valid;
@@ -181,11 +188,16 @@ module am_engine
     .reset_out_n(row_reset_n)
   );
 
-  // One register a region carries the core reset to the bottom strip, the band and
-  // the top strip, so no single net spans the engine within a cycle. Every region is
-  // released in the same cycle.
+  // One register a region or unit carries the core reset to the bottom strip, the
+  // configuration path, the registers, each station, the band and the top strip,
+  // so no single net spans the engine within a cycle. Every region is released in
+  // the same cycle.
   always_ff @(posedge clk) begin
     bottom_reset_n <= core_reset_n;
+    station1_reset_n <= core_reset_n;
+    config_reset_n <= core_reset_n;
+    registers_reset_n <= core_reset_n;
+    station2_reset_n <= core_reset_n;
     band_reset_n <= core_reset_n;
     top_reset_n <= core_reset_n;
   end
@@ -220,7 +232,7 @@ module am_engine
 
   bc_station u_station1 (
     .clk               (clk),
-    .reset_n           (bottom_reset_n),
+    .reset_n           (station1_reset_n),
     .lane_in           (ingress_lane),
     .side_in           (ingress_side),
     .lane_out          (s1_lane),
@@ -237,7 +249,7 @@ module am_engine
 
   bc_station u_station2 (
     .clk               (clk),
-    .reset_n           (band_reset_n),
+    .reset_n           (station2_reset_n),
     .lane_in           (s1_lane),
     .side_in           (s1_side),
     .lane_out          (s2_lane),
@@ -459,6 +471,9 @@ module am_engine
     .lookup_parity (lookup_parity),
     .lookup_ss     (lookup_ss),
     .result_valid  (result_valid),
+    .result_hit    (result_hit),
+    .result_kept   (result_kept),
+    .result_missing(result_missing),
     .result_count  (result_count),
     .result_fine   (result_fine),
     .release_valid (release_valid),
@@ -503,6 +518,9 @@ module am_engine
     .lookup_parity (lookup_parity),
     .lookup_ss     (lookup_ss),
     .result_valid  (result_valid),
+    .result_hit    (result_hit),
+    .result_kept   (result_kept),
+    .result_missing(result_missing),
     .result_count  (result_count),
     .result_fine   (result_fine),
     .release_valid (release_valid),
@@ -577,7 +595,7 @@ module am_engine
   // configuration master and registers, bottom strip
   config_master u_config_master (
     .clk            (clk),
-    .reset_n        (bottom_reset_n),
+    .reset_n        (config_reset_n),
     .request        (apb_request),
     .request_write  (apb_request_write),
     .request_address(apb_request_address),
@@ -604,7 +622,7 @@ module am_engine
 
   engine_registers u_registers (
     .clk         (clk),
-    .reset_n     (bottom_reset_n),
+    .reset_n     (registers_reset_n),
     .write       (register_write),
     .index       (register_index),
     .wdata       (register_wdata),
@@ -624,7 +642,7 @@ module am_engine
   // configuration bus up the spine
   config_bus u_config_bus (
     .clk               (clk),
-    .reset_n           (bottom_reset_n),
+    .reset_n           (config_reset_n),
     .command_valid     (command_valid),
     .command_select    (command_select),
     .command_write     (command_write),

@@ -24,10 +24,13 @@ module fitter
   // hit store
   input  logic [1:0]   half_complete,
   input  logic [27:0]  half_tag,
-  output logic         lookup_valid,
-  output logic         lookup_parity,
+  output logic [5:0]   lookup_valid,
+  output logic [5:0]   lookup_parity,
   output logic [59:0]  lookup_ss,
   input  logic         result_valid,
+  input  logic [5:0]   result_hit,
+  input  logic         result_kept,
+  input  logic [2:0]   result_missing,
   input  logic [23:0]  result_count,
   input  logic [287:0] result_fine,
   output logic         release_valid,
@@ -57,7 +60,9 @@ module fitter
 
   localparam int INPUT_DEPTH = 4;
   localparam int RECORD_DEPTH = 2;
-  localparam int OUTPUT_DEPTH = 4;
+  localparam int OUTPUT_DEPTH = 8;
+  localparam int VALUE_SLOT = 9;
+  localparam int CHI2_SLOT = 14;
   localparam int LAST_ROW = 5;
   localparam int LAST_COMBINATION = 7;
 
@@ -145,10 +150,6 @@ module fitter
   logic         event_open;
   logic         lookup_busy;
   logic         result_taken;
-  logic [5:0]   layer_hit;
-  logic [2:0]   layers_missing;
-  logic [2:0]   missing_layer;
-  logic         road_kept;
   logic         record_landing;
   logic         record_room;
   logic         lookup_start;
@@ -173,20 +174,9 @@ module fitter
   assign event_tag = current_parity ? half_tag[27:14] : half_tag[13:0];
   assign result_taken = lookup_busy && result_valid;
 
-  always_comb begin
-    layers_missing = '0;
-    missing_layer = 3'd6;
-    for (int l = 5; l >= 0; l--) begin
-      layer_hit[l] = result_count[4*l +: 4] != 4'd0;
-      if (!layer_hit[l]) begin
-        layers_missing = layers_missing + 1'b1;
-        missing_layer = 3'(l);
-      end
-    end
-  end
-
-  assign road_kept = layers_missing <= 3'd1;
-  assign record_landing = result_taken && road_kept;
+  // The hit store answers with the layers that hold hits, whether the road keeps five
+  // of them, and which layer is missing, all registered.
+  assign record_landing = result_taken && result_kept;
 
   // A lookup only starts when its result is sure to find room among the waiting records.
   assign record_room = record_count == '0 || (record_count == 1 && !record_landing);
@@ -204,16 +194,16 @@ module fitter
       current_parity <= 1'b0;
       tiles_done <= '0;
       lookup_busy <= 1'b0;
-      lookup_valid <= 1'b0;
-      lookup_parity <= 1'b0;
+      lookup_valid <= '0;
+      lookup_parity <= '0;
       lookup_ss <= '0;
       release_valid <= 1'b0;
       release_parity <= 1'b0;
       fit_drop <= 1'b0;
     end else begin
-      lookup_valid <= lookup_start;
+      lookup_valid <= {6{lookup_start}};
       release_valid <= end_insert;
-      fit_drop <= result_taken && !road_kept;
+      fit_drop <= result_taken && !result_kept;
 
       if (lookup_start) begin
         lookup_busy <= 1'b1;
@@ -222,7 +212,7 @@ module fitter
       end
 
       if (lookup_start) begin
-        lookup_parity <= current_parity;
+        lookup_parity <= {6{current_parity}};
         lookup_ss <= input_head.definition[59:0];
       end
 
@@ -246,23 +236,24 @@ module fitter
     end
   end
 
-  // waiting records
+  // Waiting records. An end token is only inserted while no lookup is outstanding, so
+  // the record is selected by lookup_busy, a register, rather than by end_insert.
   always_comb begin
     record_in = '0;
-    if (end_insert) begin
+    if (!lookup_busy) begin
       record_in.label.tag = event_tag;
       record_in.fit.end_of_event = 1'b1;
     end else begin
       record_in.label.tag = lookup_tag;
       record_in.label.tile = lookup_tile;
       record_in.label.pattern = lookup_pattern;
-      record_in.label.missing = missing_layer;
+      record_in.label.missing = result_missing;
       record_in.fit.subsector = lookup_subsector;
-      record_in.fit.empty = ~layer_hit;
+      record_in.fit.empty = ~result_hit;
       record_in.fit.ss = lookup_ss;
       record_in.fit.fine = result_fine;
       for (int l = 0; l < 6; l++) begin
-        record_in.fit.limit[l] = layer_hit[l] ? 3'(result_count[4*l +: 4] - 4'd1) : 3'd0;
+        record_in.fit.limit[l] = result_hit[l] ? 3'(result_count[4*l +: 4] - 4'd1) : 3'd0;
       end
     end
   end
@@ -305,11 +296,15 @@ module fitter
   logic [3:0]   subsector;
   logic [2:0]   row_index;
 
+  // Whether a command takes the memory is registered with it, since it steers the
+  // sequencer's issue and so the load enables of every coordinate register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
+      command_access <= 1'b0;
     end else begin
       command_valid <= cfg_valid;
+      command_access <= cfg_valid && (!cfg_write || cfg_word == 2'd3);
     end
   end
 
@@ -324,7 +319,6 @@ module fitter
 
   // Configuration goes first and the clear second, so a read always answers three cycles
   // after its command. The sequencer holds its row while either one has the memory.
-  assign command_access = command_valid && (!command_write || command_word == 2'd3);
   assign memory_taken = command_access || clear_busy;
   assign memory_enable = memory_taken || issue;
   assign memory_write = command_access ? command_write : clear_busy;
@@ -507,17 +501,17 @@ module fitter
   };
 
   // row slots down the pipeline
-  slot_t            slot [1:9];
+  slot_t            slot [1:CHI2_SLOT];
   logic [95:0]      row_coordinate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 9; s++) begin
+      for (int s = 1; s <= CHI2_SLOT; s++) begin
         slot[s] <= '0;
       end
     end else begin
       slot[1] <= issue_slot;
-      for (int s = 2; s <= 9; s++) begin
+      for (int s = 2; s <= CHI2_SLOT; s++) begin
         slot[s] <= slot[s-1];
       end
     end
@@ -527,7 +521,7 @@ module fitter
     row_coordinate <= coordinate;
   end
 
-  // multiply-accumulate, values in slot 5
+  // multiply-accumulate, values in slot 9
   logic [15:0]      value;
   logic [4:0][15:0] parameter_value;
   logic [4:0][15:0] combination_parameter;
@@ -542,37 +536,56 @@ module fitter
   );
 
   always_ff @(posedge clk) begin
-    if (slot[5].row) begin
-      if (slot[5].index == 3'(LAST_ROW)) begin
+    if (slot[VALUE_SLOT].row) begin
+      if (slot[VALUE_SLOT].index == 3'(LAST_ROW)) begin
         term <= value;
         combination_parameter <= parameter_value;
       end else begin
-        parameter_value[slot[5].index] <= value;
+        parameter_value[slot[VALUE_SLOT].index] <= value;
       end
     end
   end
 
-  // chi-square, in slot 9
+  // chi-square, in slot 14
   fitter_chi2 u_chi2 (
     .clk  (clk),
     .term (term),
     .chi2 (chi2)
   );
 
+  // THRESHOLD only changes while the engine is disabled, so copies two cycles late are safe.
+  // Two registers split its wire from the bottom strip and keep it off the output path.
+  logic [15:0] threshold_far;
+  logic [15:0] threshold_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      threshold_far <= 16'hffff;
+      threshold_copy <= 16'hffff;
+    end else begin
+      threshold_far <= threshold;
+      threshold_copy <= threshold_far;
+    end
+  end
+
   // best combination
   logic [15:0]      best_chi2;
   logic [4:0][15:0] best_parameter;
   logic             combination_done;
   logic             road_done;
+  logic             road_judged;
+  logic             best_pass;
   logic             end_waiting;
+  logic             end_held;
   logic             end_done;
 
-  assign combination_done = slot[9].row && slot[9].index == 3'(LAST_ROW);
+  assign combination_done = slot[CHI2_SLOT].row && slot[CHI2_SLOT].index == 3'(LAST_ROW);
 
   always_ff @(posedge clk) begin
-    if (combination_done && (slot[9].first || chi2 < best_chi2)) begin
+    if (combination_done && (slot[CHI2_SLOT].first || chi2 < best_chi2)) begin
       best_chi2 <= chi2;
       best_parameter <= combination_parameter;
+      best_pass <= chi2 <= threshold_copy;
     end
   end
 
@@ -581,12 +594,16 @@ module fitter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       road_done <= 1'b0;
+      road_judged <= 1'b0;
       end_waiting <= 1'b0;
+      end_held <= 1'b0;
       end_done <= 1'b0;
     end else begin
-      road_done <= combination_done && slot[9].last;
-      end_waiting <= slot[9].end_of_event;
-      end_done <= end_waiting;
+      road_done <= combination_done && slot[CHI2_SLOT].last;
+      road_judged <= road_done;
+      end_waiting <= slot[CHI2_SLOT].end_of_event;
+      end_held <= end_waiting;
+      end_done <= end_held;
     end
   end
 
@@ -626,24 +643,12 @@ module fitter
   logic         output_full;
   logic [$clog2(OUTPUT_DEPTH+1)-1:0] output_count;
 
-  // THRESHOLD only changes while the engine is disabled, so copies two cycles late are safe.
-  // Two registers split its wire from the bottom strip and keep it off the output path.
-  logic [15:0] threshold_far;
-  logic [15:0] threshold_copy;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      threshold_far <= 16'hffff;
-      threshold_copy <= 16'hffff;
-    end else begin
-      threshold_far <= threshold;
-      threshold_copy <= threshold_far;
-    end
-  end
-
-  assign track_accept = road_done && best_chi2 <= threshold_copy;
-  assign track_reject = road_done && !track_accept;
-  assign label_pop = road_done || end_done;
+  // The threshold is compared as each combination becomes the best, and the track is judged
+  // a cycle after the road is done. The best combination stays in place, since the next
+  // road's first combination ends six cycles later at the earliest.
+  assign track_accept = road_judged && best_pass;
+  assign track_reject = road_judged && !best_pass;
+  assign label_pop = road_judged || end_done;
   assign output_push = track_accept || end_done;
 
   always_comb begin
@@ -699,17 +704,25 @@ module fitter
   localparam int CREDIT_BITS = $clog2(OUTPUT_DEPTH+1);
 
   logic [CREDIT_BITS-1:0] credits_used;
+  logic                   credit_popped;
+  logic                   credit_rejected;
 
   assign credit_free = credits_used < CREDIT_BITS'(OUTPUT_DEPTH);
 
+  // Credits come back a cycle late, so the far ready of the track pipeline and the threshold
+  // compare stay off the credit counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_popped <= 1'b0;
+      credit_rejected <= 1'b0;
       credits_used <= '0;
     end else begin
+      credit_popped <= output_pop;
+      credit_rejected <= track_reject;
       credits_used <= credits_used
                     + CREDIT_BITS'(take || end_ride)
-                    - CREDIT_BITS'(output_pop)
-                    - CREDIT_BITS'(track_reject);
+                    - CREDIT_BITS'(credit_popped)
+                    - CREDIT_BITS'(credit_rejected);
     end
   end
 

@@ -18,22 +18,28 @@ module fitter_fifo #(
   localparam int COUNT_BITS = $clog2(DEPTH+1);
 
   logic [WIDTH-1:0]        entries [DEPTH];
+  logic [DEPTH-1:0]        occupied;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
-  // storage
+  // Every free entry loads push_data in every cycle, so the tail holds the word in
+  // the cycle it is pushed. The load enables are then registers of their own and do
+  // not wait for the push decision. A push into a full queue is never made.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (!occupied[index]) begin
+        entries[index] <= push_data;
+      end
     end
   end
 
-  // pointers and fill
+  // pointers, occupancy and fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      occupied <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -46,6 +52,13 @@ module fitter_fifo #(
       end else if (pop && !push) begin
         count <= count - 1'b1;
       end
+      for (int index = 0; index < DEPTH; index++) begin
+        if (push && write_pointer == POINTER_BITS'(index)) begin
+          occupied[index] <= 1'b1;
+        end else if (pop && read_pointer == POINTER_BITS'(index)) begin
+          occupied[index] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -55,7 +68,7 @@ module fitter_fifo #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && full && !pop)) else $error("push into a full queue");
+      assert (!(push && full)) else $error("push into a full queue");
       assert (!(pop && empty)) else $error("pop from an empty queue");
     end
   end

@@ -13,10 +13,13 @@ module hit_store
   // fitter side
   output logic [1:0]   half_complete,
   output logic [27:0]  half_tag,
-  input  logic         lookup_valid,
-  input  logic         lookup_parity,
+  input  logic [5:0]   lookup_valid,
+  input  logic [5:0]   lookup_parity,
   input  logic [59:0]  lookup_ss,
   output logic         result_valid,
+  output logic [5:0]   result_hit,
+  output logic         result_kept,
+  output logic [2:0]   result_missing,
   output logic [23:0]  result_count,
   output logic [287:0] result_fine,
   input  logic         release_valid,
@@ -30,6 +33,9 @@ module hit_store
   logic [5:0]   lane_valid;
   logic [5:0]   lane_parity;
   logic [4:0]   lookup_stage;
+  logic [5:0]   layer_hit;
+  logic [2:0]   layers_missing;
+  logic [2:0]   missing_layer;
   logic [23:0]  layer_count;
   logic [287:0] layer_fine;
 
@@ -47,9 +53,10 @@ module hit_store
       .word_last     (lane[LANE_BITS*layer+LANE_LAST]),
       .word_parity   (lane_parity[layer]),
       .stop          (stop[layer]),
-      .lookup_valid  (lookup_valid),
-      .lookup_parity (lookup_parity),
+      .lookup_valid  (lookup_valid[layer]),
+      .lookup_parity (lookup_parity[layer]),
       .lookup_ss     (lookup_ss[SS_BITS*layer +: SS_BITS]),
+      .result_hit    (layer_hit[layer]),
       .result_count  (layer_count[4*layer +: 4]),
       .result_fine   (layer_fine[48*layer +: 48]),
       .release_valid (release_valid),
@@ -86,11 +93,27 @@ module hit_store
     if (!reset_n) begin
       lookup_stage <= '0;
     end else begin
-      lookup_stage <= {lookup_stage[3:0], lookup_valid};
+      lookup_stage <= {lookup_stage[3:0], lookup_valid[0]};
+    end
+  end
+
+  // Whether the road keeps five layers, and its missing layer (6 for none), are found
+  // here, so the fitter's record queue takes registered decisions.
+  always_comb begin
+    layers_missing = '0;
+    missing_layer = 3'd6;
+    for (int l = 5; l >= 0; l--) begin
+      if (!layer_hit[l]) begin
+        layers_missing = layers_missing + 1'b1;
+        missing_layer = 3'(l);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    result_hit <= layer_hit;
+    result_kept <= layers_missing <= 3'd1;
+    result_missing <= missing_layer;
     result_count <= layer_count;
     result_fine <= layer_fine;
   end

@@ -23,6 +23,7 @@ module hit_store_layer
   input  logic        lookup_valid,
   input  logic        lookup_parity,
   input  logic [9:0]  lookup_ss,
+  output logic        result_hit,
   output logic [3:0]  result_count,
   output logic [47:0] result_fine,
 
@@ -74,6 +75,8 @@ module hit_store_layer
   logic [2:0]  lookup_entry_1;
   logic [7:0]  lookup_row_1;
   logic [7:0]  lookup_entry_2;
+  logic [7:0]  lookup_group_2;
+  logic        lookup_hit_3;
 
   // memory ports
   logic        directory_enable;
@@ -264,20 +267,39 @@ module hit_store_layer
   end
 
   always_ff @(posedge clk) begin
+    if (lookup_stage[2]) begin
+      lookup_hit_3 <= lookup_entry_2[7] && lookup_group_2[lookup_row_1[2:0]];
+    end
+  end
+
+  // The second step reads lookup_row_1 a cycle after the directory, so a new lookup
+  // must not follow within two cycles. The fitter keeps one lookup outstanding.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(lookup_valid && lookup_stage[1])) else $error("lookup during the row-valid pick");
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (lookup_valid) begin
       lookup_entry_1 <= lookup_ss[2:0];
       lookup_row_1 <= {lookup_parity, lookup_ss[9:3]};
     end
-    // The row's valid bit is picked while the directory is read, from the registered
-    // row, so the fitter's far lookup register drives no 256-way select. The bit
-    // cannot change in between: stores and releases then touch the other half only.
+    // The row's valid bit is picked from the registered row, so the fitter's far
+    // lookup register drives no 256-way select, and in two steps: the group of eight
+    // rows while the directory is read, then the row while the hit list is read. The
+    // bits cannot change in between: stores and releases then touch the other half
+    // only. The hit list is read at the unmasked entry, which is harmless, since the
+    // answer of an invalid row is zero.
     if (lookup_stage[1]) begin
       lookup_parity_2 <= lookup_row_1[7];
-      lookup_entry_2 <= row_valid[lookup_row_1] ? directory_read_data[8*lookup_entry_1 +: 8] : 8'd0;
+      lookup_group_2 <= row_valid[{lookup_row_1[7:3], 3'b000} +: 8];
+      lookup_entry_2 <= directory_read_data[8*lookup_entry_1 +: 8];
     end
     if (lookup_stage[3]) begin
-      result_count <= lookup_entry_2[7] ? list_read_data[51:48] : 4'd0;
-      result_fine <= lookup_entry_2[7] ? list_read_data[47:0] : 48'd0;
+      result_hit <= lookup_hit_3 && list_read_data[51:48] != 4'd0;
+      result_count <= lookup_hit_3 ? list_read_data[51:48] : 4'd0;
+      result_fine <= lookup_hit_3 ? list_read_data[47:0] : 48'd0;
     end
   end
 

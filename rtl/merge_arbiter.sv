@@ -1,4 +1,5 @@
-// Round-robin arbiter of the road merge; passes only words of the fitter's parity
+// Round-robin arbiter of the road merge; passes only words of the fitter's parity,
+// with a copy of that parity for each input
 module merge_arbiter #(
   parameter int INPUTS = 4,
   parameter int WIDTH = 80,
@@ -6,7 +7,7 @@ module merge_arbiter #(
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
-  input  logic                    current_parity,
+  input  logic [INPUTS-1:0]       current_parity,
 
   input  logic [INPUTS-1:0]       in_valid,
   input  logic [INPUTS*WIDTH-1:0] in_data,
@@ -26,7 +27,7 @@ module merge_arbiter #(
 
   always_comb begin
     for (int index = 0; index < INPUTS; index++) begin
-      request[index] = in_valid[index] && (in_data[WIDTH*index+PARITY_BIT] == current_parity);
+      request[index] = in_valid[index] && (in_data[WIDTH*index+PARITY_BIT] == current_parity[index]);
     end
   end
 

@@ -36,7 +36,7 @@ module road_merge
   logic [8*WIDTH-1:0] skid_data;
   logic [7:0]       skid_ready;
   logic [7:0]       skid_fitter_event;
-  logic [2:0]       parity_copy;
+  logic [9:0]       parity_copy;
   logic [1:0]       group_valid;
   logic [2*WIDTH-1:0] group_data;
   logic [1:0]       group_ready;
@@ -47,15 +47,15 @@ module road_merge
   logic [WIDTH-1:0] final_data;
   logic             unused_parity;
 
-  // Each arbiter compares against its own copy of the fitter's parity, one cycle late, so the
-  // fitter's register does not drive the whole spine. The lag is safe because the parity only
-  // toggles once every tile has sent its last word of the event, so no word of the old parity
-  // is left to pass in that cycle.
+  // Each arbiter input compares against its own copy of the fitter's parity, one cycle late,
+  // so the fitter's register does not drive the whole spine and every copy can sit beside its
+  // skid register. The lag is safe because the parity only toggles once every tile has sent its
+  // last word of the event, so no word of the old parity is left to pass in that cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       parity_copy <= '0;
     end else begin
-      parity_copy <= {3{current_parity}};
+      parity_copy <= {10{current_parity}};
     end
   end
 
@@ -96,7 +96,7 @@ module road_merge
     ) u_arbiter (
       .clk           (clk),
       .reset_n       (reset_n),
-      .current_parity(parity_copy[group]),
+      .current_parity(parity_copy[4*group +: 4]),
       .in_valid      (skid_valid[4*group +: 4]),
       .in_data       (skid_data[4*WIDTH*group +: 4*WIDTH]),
       .in_ready      (skid_ready[4*group +: 4]),
@@ -129,7 +129,7 @@ module road_merge
   ) u_final (
     .clk           (clk),
     .reset_n       (reset_n),
-    .current_parity(parity_copy[2]),
+    .current_parity(parity_copy[9:8]),
     .in_valid      (stage_valid),
     .in_data       (stage_data),
     .in_ready      (stage_ready),

@@ -22,12 +22,17 @@ module track_output
 );
 
   logic out_valid;
+  logic word_sent;
+  logic end_word;
+  logic track_middle;
+  logic end_middle;
 
   // masked by the port reset until the output register has seen a clock edge
   assign track_valid = out_valid && port_reset_n;
 
   skid_buffer #(
-    .WIDTH(TRACK_BITS)
+    .WIDTH        (TRACK_BITS),
+    .SELECT_COPIES(8)
   ) u_skid (
     .clk      (clk),
     .reset_n  (reset_n),
@@ -39,14 +44,26 @@ module track_output
     .out_ready(track_ready)
   );
 
+  // The pulses are registered at the port and twice more on their way down the
+  // spine to the counters in the bottom strip.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      word_sent <= 1'b0;
+      track_middle <= 1'b0;
+      end_middle <= 1'b0;
       track_sent <= 1'b0;
       end_sent <= 1'b0;
     end else begin
-      track_sent <= track_valid && track_ready && !track_data[TRACK_END];
-      end_sent <= track_valid && track_ready && track_data[TRACK_END];
+      word_sent <= track_valid && track_ready;
+      track_middle <= word_sent && !end_word;
+      end_middle <= word_sent && end_word;
+      track_sent <= track_middle;
+      end_sent <= end_middle;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    end_word <= track_data[TRACK_END];
   end
 
 endmodule
