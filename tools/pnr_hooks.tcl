@@ -7,3 +7,9 @@ proc hook_constraints {} {
     set_signoff_aim
     set_opt_config -area_per_period 20
 }
+
+# Extra arguments of the clock tree: a bound on skew keeps the registers of the
+# port paths near the mean arrival that the port budgets count from.
+proc hook_cts_arguments {} {
+    return [list -max_skew $::clock_max_skew]
+}

@@ -37,7 +37,8 @@ read_rtl -top $top {*}[setting SYNTH_FILES]
 link_design $top
 
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
-synthesize -effort medium
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort medium -stages [file join $reports stages]
 write_netlist $netlist
 
 report_results > $reports/results.txt
