@@ -4,7 +4,7 @@ include tools/tools.mk
 include flow/sims.mk
 include flow/common/kit.mk
 
-.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile early-tile tile cases clean-tile
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile early-tile tile cases clean-tile
 .DEFAULT_GOAL := all
 
 all: tile engine
@@ -38,38 +38,48 @@ synth-tile: $(TILE_NETLIST)
 # layout stages of the tile, each from the database of the one before
 TILE_STAGE_ENV = DESIGN=am_tile RESULTS=$(TILE_DIR) NETLIST=$(TILE_NETLIST) \
   SDC_FUNC=$(TILE_SDC) SDC_SHIFT=$(TILE_SHIFT_SDC) SETTINGS=flow/tile/settings.tcl
+# The thread count is part of every stage's stamp, so that a run on another count
+# never mixes its stages with those of this one.
+TILE_STAMP_WORDS = $(TILE_STAGE_ENV) THREADS=$(THREADS)
+TILE_LAST_STAGE := 6_eco
 TILE_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/tile/settings.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) \
-  $(STAGE_HOOKS)
+  $(STAGE_HOOKS) flow/common/kit.mk tools/tools.mk
 
 $(TILE_DIR)/floorplan.inputs: $(TILE_NETLIST) FORCE
-	$(call content_stamp,$(TILE_NETLIST) $(TILE_COMMON) flow/tile/floorplan.tcl flow/tile/pdn.tcl,$(TILE_STAGE_ENV))
+	$(call content_stamp,$(TILE_NETLIST) $(TILE_COMMON) flow/tile/floorplan.tcl flow/tile/pdn.tcl,$(TILE_STAMP_WORDS))
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	$(call run_stage,flow/tile/floorplan.tcl,$(TILE_DIR)/logs/2_floorplan.log,$(TILE_STAGE_ENV))
 $(TILE_DIR)/am_tile.lef: $(TILE_DIR)/2_floorplan.odb ;
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 
 $(TILE_DIR)/place.inputs: $(TILE_DIR)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TILE_DIR)/2_floorplan.odb $(TILE_COMMON) flow/tile/place.tcl,$(TILE_STAGE_ENV))
+	$(call content_stamp,$(TILE_DIR)/2_floorplan.odb $(TILE_COMMON) flow/tile/place.tcl,$(TILE_STAMP_WORDS))
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.inputs
 	$(call run_stage,flow/tile/place.tcl,$(TILE_DIR)/logs/3_place.log,$(TILE_STAGE_ENV))
 place-tile: $(TILE_DIR)/3_place.odb
 
 $(TILE_DIR)/cts.inputs: $(TILE_DIR)/3_place.odb FORCE
-	$(call content_stamp,$(TILE_DIR)/3_place.odb $(TILE_COMMON) flow/common/clock.tcl flow/tile/cts.tcl,$(TILE_STAGE_ENV))
+	$(call content_stamp,$(TILE_DIR)/3_place.odb $(TILE_COMMON) flow/common/clock.tcl flow/tile/cts.tcl,$(TILE_STAMP_WORDS))
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.inputs
 	$(call run_stage,flow/tile/cts.tcl,$(TILE_DIR)/logs/4_cts.log,$(TILE_STAGE_ENV))
 cts-tile: $(TILE_DIR)/4_cts.odb
 
 $(TILE_DIR)/route.inputs: $(TILE_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$(TILE_DIR)/4_cts.odb $(TILE_COMMON) flow/tile/route.tcl,$(TILE_STAGE_ENV))
+	$(call content_stamp,$(TILE_DIR)/4_cts.odb $(TILE_COMMON) flow/tile/route.tcl,$(TILE_STAMP_WORDS))
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 	$(call run_stage,flow/tile/route.tcl,$(TILE_DIR)/logs/5_route.log,$(TILE_STAGE_ENV))
 route-tile: $(TILE_DIR)/5_route.odb
 
+$(TILE_DIR)/eco.inputs: $(TILE_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(TILE_DIR)/5_route.odb $(TILE_COMMON) flow/tile/eco.tcl,$(TILE_STAMP_WORDS))
+$(TILE_DIR)/6_eco.odb: $(TILE_DIR)/eco.inputs
+	$(call run_stage,flow/tile/eco.tcl,$(TILE_DIR)/logs/6_eco.log,$(TILE_STAGE_ENV))
+eco-tile: $(TILE_DIR)/6_eco.odb
+
 # stream out: the routed DEF with the cells' drawn layouts (the memories have none)
 KIT_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-$(TILE_DIR)/am_tile.gds: $(TILE_DIR)/5_route.odb flow/common/gds.py
-	python3 flow/common/gds.py --def $(TILE_DIR)/5_route.def --top am_tile \
+$(TILE_DIR)/am_tile.gds: $(TILE_DIR)/$(TILE_LAST_STAGE).odb flow/common/gds.py
+	python3 flow/common/gds.py --def $(TILE_DIR)/$(TILE_LAST_STAGE).def --top am_tile \
 	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(KIT_GDS),--gds $(gds)) --output $@
@@ -79,11 +89,12 @@ gds-tile: $(TILE_DIR)/am_tile.gds
 early-tile: $(TILE_DIR)/3_place.odb
 	signoff run signoff/am_tile.toml --early $(TILE_DIR)/3_place.def
 
-# Timing views for the engine, one session a corner, from the stage named here
-TILE_VIEW_STAGE ?= 3_place
+# Timing views for the engine, one session a corner, from the stage named here. Each
+# also writes the tree's insertion delay at its corner to reports/clock_insertion_CORNER.txt.
+TILE_VIEW_STAGE ?= $(TILE_LAST_STAGE)
 TILE_CORNERS := slow typical fast
 $(TILE_DIR)/views.inputs: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb FORCE
-	$(call content_stamp,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_COMMON) flow/tile/views.tcl,$(TILE_STAGE_ENV) $(TILE_VIEW_STAGE))
+	$(call content_stamp,$(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_COMMON) flow/common/clock.tcl flow/tile/views.tcl,$(TILE_STAMP_WORDS) $(TILE_VIEW_STAGE))
 $(TILE_DIR)/am_tile_%.lib: $(TILE_DIR)/views.inputs
 	$(call run_stage,flow/tile/views.tcl,$(TILE_DIR)/logs/views_$*.log,$(TILE_STAGE_ENV) VIEW_CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE))
 views-tile: $(TILE_DIR)/am_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/am_tile_$(corner).lib)
@@ -99,9 +110,10 @@ cases:
 
 # final check of each level's last stage: extracted slack, constraints, placement,
 # supplies, routing and router violations, against signoff/pending
-final-check-tile: $(TILE_DIR)/5_route.odb flow/common/final_check.tcl
-	$(call run_stage,flow/common/final_check.tcl,$(TILE_DIR)/logs/final_check.log,$(TILE_STAGE_ENV) CHECK_STAGE=5_route)
-	python3 flow/check_flow.py --design am_tile --log $(TILE_DIR)/logs/final_check.log --drc $(TILE_DIR)/reports/5_route_drc.rpt
+final-check-tile: $(TILE_DIR)/$(TILE_LAST_STAGE).odb flow/common/final_check.tcl
+	$(call run_stage,flow/common/final_check.tcl,$(TILE_DIR)/logs/final_check.log,$(TILE_STAGE_ENV) CHECK_STAGE=$(TILE_LAST_STAGE))
+	python3 flow/check_flow.py --design am_tile --log $(TILE_DIR)/logs/final_check.log \
+	  --drc $(TILE_DIR)/reports/$(TILE_LAST_STAGE)_drc.rpt
 
 # continuous integration: the README's test command
 SIGNOFF_CI := $(BUILD)/signoff/ci

@@ -5,7 +5,7 @@ design = "designs/am_tile.json"
 
 [files]
 synth = "build/synth/am_tile.v"
-def = "build/flow/am_tile/5_route.def"
+def = "build/flow/am_tile/6_eco.def"
 gds = "build/flow/am_tile/am_tile.gds"
 
 [[macro]]

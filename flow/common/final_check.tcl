@@ -93,3 +93,5 @@ report_checks -path_delay min -group_path_count 5 > $results/reports/$stage.fina
 puts [format "CHECK setup_wns_ps %.1f" [expr {1e12 * min(0, [sta::worst_slack_cmd max])}]]
 puts [format "CHECK setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts [format "CHECK hold_wns_ps %.1f" [expr {1e12 * min(0, [sta::worst_slack_cmd min])}]]
+puts [format "CHECK setup_slack_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts [format "CHECK hold_slack_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]

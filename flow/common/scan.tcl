@@ -96,19 +96,40 @@ proc stitch_scan_chain {in_port out_port {band_height 10.0}} {
         incr count
     }
 
-    # the scan output leaves its tie cell for the last flop
+    # The scan output leaves its constant for the last flop. Synthesis may drive the
+    # constant through a buffer, and a net left behind under the port's name would be a
+    # second driver of the port in any netlist written from the DEF.
     set out_bterm [$block findBTerm $out_port]
     set old [$out_bterm getNet]
     if {$old ne "NULL"} {
         $out_bterm disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+        remove_unloaded_net $old
+        set kept [$block findNet $out_port]
+        if {$kept ne "NULL"} { $kept rename ${out_port}_functional }
     }
     $out_bterm connect $previous
     return $count
+}
+
+# A net without loads goes, with its driver if that is a tie or a buffer, and so on
+# back along the buffer's input.
+proc remove_unloaded_net {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { return }
+        }
+        odb::dbNet_destroy $net
+        set net "NULL"
+        if {$driver eq ""} { return }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(TIE|BUF)} $master]} {
+            error "scan output was driven by $master [$driver getName], which is left unloaded"
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+    }
 }

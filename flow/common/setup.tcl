@@ -5,10 +5,12 @@ set design $::env(DESIGN)
 file mkdir $results $results/reports
 source $::env(SETTINGS)
 
-# Tool-specific additions, if the make include names a hook file: hook_NAME runs at run_hook NAME.
+# Tool-specific additions, if the make include names a hook file: hook_NAME runs at
+# run_hook NAME, which returns what the hook returns, or nothing without one.
 if {[info exists ::env(STAGE_HOOKS)] && $::env(STAGE_HOOKS) ne ""} { source $::env(STAGE_HOOKS) }
 proc run_hook {name} {
-    if {[info commands hook_$name] ne ""} { hook_$name }
+    if {[info commands hook_$name] ne ""} { return [hook_$name] }
+    return ""
 }
 
 # Setup is repaired at the slow corner and hold at the fast one.

@@ -6,11 +6,11 @@ load_stage 3_place
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # Tree, with clock wires estimated on M5 as behind it (see load_stage). The memories
-# stay on it as sinks: the builder brings them in somewhat ahead of the registers on a
-# branch of their own and leaves the register tree balanced. Their inputs all come
-# from registers, so the early edge costs little setup and eases their 50 ps hold.
+# stay on it as sinks. Without a bound on skew the builder brings them in about 65 ps
+# ahead of the registers on a branch of their own, and spends up to a tenth of the
+# period on skew between registers, which port paths pay for.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}[run_hook cts_arguments]
 global_connect
 detailed_placement
 

@@ -6,13 +6,17 @@ load_stage 2_floorplan
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # global placement
-global_placement -timing_driven -density $placement_density
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 set chain_length [stitch_scan_chain scan_in scan_out]
 puts "scan chain of $chain_length flops"
 
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# Sign-off wants a buffer at every port. Later repairs would take some out (rst_n lost
+# its own at global route) or put hold buffers ahead of them, in the path of every
+# load, so the nets between the ports and their buffers stay as they are now.
+set_dont_touch [get_nets -of_objects [get_ports [concat [all_inputs -no_clocks] [all_outputs]]]]
 repair_design
 detailed_placement
 

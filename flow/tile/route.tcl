@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 report_stage 5_global_route
 
 # detailed route
-detailed_route -output_drc $results/reports/5_route_drc.rpt -verbose 0
+detailed_route -output_drc $results/reports/5_route_drc.rpt -or_seed $route_seed -verbose 0
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

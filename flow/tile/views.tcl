@@ -1,6 +1,7 @@
 # am_tile timing view for the engine: one Liberty model, for the corner in VIEW_CORNER
 
 source flow/common/setup.tcl
+source flow/common/clock.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 set tree_built [expr {$stage ni {2_floorplan 3_place}}]
@@ -31,9 +32,38 @@ if {$tree_built} {
     set_wire_rc -clock -layer M5
     set_propagated_clock [all_clocks]
 }
-if {$stage eq "5_route"} {
+# Extracted wires reach the timer only through a SPEF file.
+if {$stage in {5_route 6_eco}} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/views/$design.$corner.spef
+    read_spef $results/views/$design.$corner.spef
 } else {
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+
+# Insertion delay of the tree at this corner: the clock port to every register clock
+# pin, late and early, and to the memories' clock pins.
+if {$tree_built} {
+    set late {}
+    set early {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    if {![llength $late]} { error "no register clock pin found" }
+    set memory_late {}
+    foreach iterm [memory_clock_pins] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend memory_late [get_property $pin arrival_max_rise]
+    }
+    if {![llength $memory_late]} { error "no memory clock pin found" }
+    proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+    set line [format "clock insertion %s %s: registers %d, late mean %.1f ps (%.1f to %.1f), early mean %.1f ps; memories %d, late mean %.1f ps (%.1f to %.1f)" \
+        $stage $corner [llength $late] [mean $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [mean $early] \
+        [llength $memory_late] [mean $memory_late] [tcl::mathfunc::min {*}$memory_late] [tcl::mathfunc::max {*}$memory_late]]
+    set report [open $results/reports/clock_insertion_$corner.txt w]
+    puts $report $line
+    close $report
+    puts $line
+}
