@@ -38,6 +38,13 @@ proc read_constraints {} {
     # The enable changes only around shift, at 10 ns, so its setup gets the shift period.
     set_multicycle_path -setup $::scan_enable_cycles -from [get_ports scan_en]
     set_multicycle_path -hold [expr {$::scan_enable_cycles - 1}] -from [get_ports scan_en]
+    # The crossings' max delays would also time the enable into the registers of other
+    # clocks against the core period. Sign-off times that path in the shift mode.
+    foreach clock [get_clocks -quiet *] {
+        if {[get_name $clock] ne "clk"} {
+            set_false_path -setup -from [get_ports scan_en] -to $clock
+        }
+    }
     source $::env(RC_SCRIPT)
     set_dont_use $::env(DONT_USE_CELLS)
     run_hook constraints
