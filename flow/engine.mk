@@ -1,6 +1,6 @@
 # am_engine rules: synthesis with the tiles as black boxes, then the layout stages
 
-.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine engine early-engine check-floorplan check-floorplan-fails clean-engine
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine gds-engine engine early-engine check-floorplan check-floorplan-fails clean-engine
 
 ENGINE_TOP_FILE ?= rtl/am_engine.sv
 ENGINE_RTL := rtl/am_pkg.sv $(filter-out rtl/am_pkg.sv rtl/am_engine.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -14,6 +14,7 @@ ENGINE_NETLIST := $(SYNTH_BUILD)/am_engine.v
 ENGINE_TILE_LEF ?= $(TILE_DIR)/am_tile.lef
 ENGINE_TILE_SLOW_LIBS ?= $(wildcard $(TILE_DIR)/am_tile_slow.lib)
 ENGINE_TILE_FAST_LIBS ?= $(wildcard $(TILE_DIR)/am_tile_fast.lib)
+ENGINE_TILE_GDS ?= $(TILE_DIR)/am_tile.gds
 
 # synthesis
 $(ENGINE_DIR)/synth.inputs: FORCE
@@ -61,7 +62,8 @@ $(ENGINE_DIR)/3_place.odb: $(ENGINE_DIR)/place.inputs
 place-engine: $(ENGINE_DIR)/3_place.odb
 
 $(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/3_place.odb FORCE
-	$(call content_stamp,$(ENGINE_DIR)/3_place.odb $(ENGINE_COMMON) flow/common/clock.tcl flow/engine/cts.tcl,$(ENGINE_STAGE_WORDS))
+	$(call content_stamp,$(ENGINE_DIR)/3_place.odb $(ENGINE_COMMON) flow/common/clock.tcl flow/engine/clock_levels.tcl \
+	  flow/engine/cts.tcl,$(ENGINE_STAGE_WORDS))
 $(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/cts.inputs
 	$(call run_stage,flow/engine/cts.tcl,$(ENGINE_DIR)/logs/4_cts.log)
 cts-engine: $(ENGINE_DIR)/4_cts.odb
@@ -72,7 +74,17 @@ $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/route.inputs
 	$(call run_stage,flow/engine/route.tcl,$(ENGINE_DIR)/logs/5_route.log)
 route-engine: $(ENGINE_DIR)/5_route.odb
 
-engine: place-engine
+# Stream out: the routed DEF with the cells' and the tiles' drawn layouts. The SRAMs
+# have none and stay as their LEF views. Paths are absolute, because the LEF/DEF reader
+# takes relative ones from the DEF's folder.
+$(ENGINE_DIR)/am_engine.gds: $(ENGINE_DIR)/5_route.odb $(ENGINE_TILE_GDS) flow/common/gds.py
+	python3 flow/common/gds.py --def $(ENGINE_DIR)/5_route.def --top am_engine \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(ENGINE_TILE_LEF)),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS) $(abspath $(ENGINE_TILE_GDS)),--gds $(gds)) --output $@
+gds-engine: $(ENGINE_DIR)/am_engine.gds
+
+engine: gds-engine
 
 # sign-off's early check of constraints and taps on the placed engine
 early-engine: $(ENGINE_DIR)/3_place.odb

@@ -4,17 +4,21 @@ include = "signoff/am_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder of make's BUILD; -D build=FOLDER judges another one
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/am_engine.v"
-def = "build/flow/am_engine/5_route.def"
-gds = "build/flow/am_engine/am_engine.gds"
+synth = "$build/synth/am_engine.v"
+def = "$build/flow/am_engine/5_route.def"
+gds = "$build/flow/am_engine/am_engine.gds"
 
 # Hardened tile, from the tile flow
 [[macro]]
 name = "am_tile"
-lef = "build/flow/am_tile/am_tile.lef"
-gds = "build/flow/am_tile/am_tile.gds"
-lib = { slow = "build/flow/am_tile/am_tile_slow.lib", typical = "build/flow/am_tile/am_tile_typical.lib", fast = "build/flow/am_tile/am_tile_fast.lib" }
+lef = "$build/flow/am_tile/am_tile.lef"
+gds = "$build/flow/am_tile/am_tile.gds"
+lib = { slow = "$build/flow/am_tile/am_tile_slow.lib", typical = "$build/flow/am_tile/am_tile_typical.lib", fast = "$build/flow/am_tile/am_tile_fast.lib" }
 
 # Kit memories, with our own models (a write replaces the word)
 [[macro]]

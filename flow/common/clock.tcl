@@ -15,9 +15,11 @@ proc memory_clock_pins {} {
     return $pins
 }
 
-proc detach_memory_clocks {} {
+# Masters named in keep stay on the clock, as sinks of the tree.
+proc detach_memory_clocks {{keep {}}} {
     set detached {}
     foreach iterm [memory_clock_pins] {
+        if {[[[$iterm getInst] getMaster] getName] in $keep} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         lappend detached [list $iterm [$net getName]]

@@ -2,37 +2,24 @@
 
 source flow/common/setup.tcl
 source flow/common/clock.tcl
+source flow/engine/clock_levels.tcl
 load_stage 3_place
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Memories and tiles come off the clock before the tree and hang on the register tree
-# after it. With the tiles' clock pins as sinks, the builder led their wires round the
-# tiles' blockages and padded the tree to 70 levels and 2.5 ns. Each tile's buffer hangs
-# as many levels above the leaves as its Liberty's insertion delay takes, so the tile's
-# own flops see about the mean arrival of the top's.
-set detached [detach_memory_clocks]
-set tile_insertion 0.0
-foreach lib $::env(BLOCK_SLOW_LIBS) {
-    set channel [open $lib r]
-    set text [read $channel]
-    close $channel
-    if {![regexp {time_unit : "1(\w+)"} $text -> unit]} { error "$lib gives no time unit" }
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-        error "$lib gives no max_clock_tree_path"
-    }
-    set tile_insertion [expr {$value * ($unit eq "ns" ? 1000.0 : 1.0)}]
-}
-set tile_levels [expr {int(round($tile_insertion / $clock_level_delay))}]
-set hang_levels [dict merge $memory_clock_levels [dict create am_tile $tile_levels]]
-puts [format "tile insertion delay %.1f ps: tile clock pins hang %d levels above the leaves" $tile_insertion $tile_levels]
+# The SRAMs come off the clock before the tree and hang on the register tree after it.
+# The tiles stay sinks of the tree. The builder reads each tile's insertion delay from
+# the max_clock_tree_path of its Liberty and reaches the tile's clock pin that much
+# ahead of the top's flops, so that the flops on both sides of a tile boundary see about
+# one mean arrival.
+set detached [detach_memory_clocks am_tile]
 
 # tree, with clock wires estimated on M5 as behind it (see load_stage)
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-set attached [attach_memory_clocks $detached clk $memory_clock_buffer $hang_levels]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[run_hook cts_arguments]
+set attached [attach_memory_clocks $detached clk $memory_clock_buffer $memory_clock_levels]
 global_connect
-puts "memory and tile clock pins on the register tree: $attached"
+puts "memory clock pins on the register tree: $attached"
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
@@ -44,14 +31,15 @@ set_propagated_clock [all_clocks]
 # repair behind the tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
 
-# Arrival of the port registers and the tiles' clock pins against the mean, at the slow corner
+# Arrival across the levels at both corners: top flops, tiles' flops, SRAM clock pins
 estimate_parasitics -placement
-set mean [mean_clock_arrival clk slow]
-set port_registers [dict create]
+set port_registers {}
 foreach {ports direction} {{hit_valid[*] hit_data[*] track_ready} from {hit_ready[*] track_valid track_data[*]} to} {
     if {$direction eq "from"} {
         set cells [get_fanout -from [get_ports $ports] -endpoints_only -only_cells]
@@ -59,29 +47,18 @@ foreach {ports direction} {{hit_valid[*] hit_data[*] track_ready} from {hit_read
         set cells [get_fanin -to [get_ports $ports] -startpoints_only -only_cells]
     }
     foreach cell $cells {
-        set name [get_full_name $cell]
-        if {$name ne "" && [llength [get_pins -quiet $name/CLK]]} { dict set port_registers $name 1 }
+        if {[llength [get_pins -quiet [get_full_name $cell]/CLK]]} { lappend port_registers $cell }
     }
 }
-set report [open $results/reports/4_cts_arrival.txt w]
-puts $report [format "mean_arrival_ps %.1f" $mean]
-set worst 0.0
-foreach name [dict keys $port_registers] {
-    set clock_pin [get_pins -quiet $name/CLK]
-    if {![llength $clock_pin]} { error "port register $name has no CLK pin" }
-    set offset [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
-    puts $report [format "port_register %s %+.1f" $name $offset]
-    set worst [expr {max($worst, abs($offset))}]
+if {![llength $port_registers]} { error "no port register found" }
+set tile_libs [dict create slow $::env(BLOCK_SLOW_LIBS) fast $::env(BLOCK_FAST_LIBS)]
+set port_offsets [report_clock_levels $results/reports/4_cts_clock_levels.txt {slow fast} $tile_libs $port_registers]
+dict for {corner offset} $port_offsets {
+    puts [format "port registers at %s: furthest %.1f ps from the mean arrival" $corner $offset]
+    if {$offset > $port_register_skew} {
+        puts "WARNING: port registers lie over $port_register_skew ps from the mean arrival at $corner"
+    }
 }
-set counted [dict size $port_registers]
-if {!$counted} { error "no port register found" }
-puts $report [format "port_registers %d\nport_register_offset_ps %.1f" $counted $worst]
-foreach tile [get_cells -filter "ref_name == am_tile" *] {
-    set arrival [get_property [get_pins [get_full_name $tile]/clk] arrival_max_rise]
-    puts $report [format "tile_clock_pin %s %.1f" [get_full_name $tile] $arrival]
-}
-close $report
-puts [format "port registers: %d, furthest %.1f ps from the mean arrival of %.1f ps" $counted $worst $mean]
 
 report_clock_skew > $results/reports/4_cts_skew.txt
 report_stage 4_cts

@@ -81,9 +81,12 @@ set band_middle [expr {($band_bottom + $band_top) / 2}]
 set lower_y [snap [expr {$band_middle - $store_height - 1}] 0.27]
 set upper_y [snap [expr {$band_middle + 1}] 0.27]
 
+# The memories are placed without -exact, so that place_macro moves them the few nm
+# that bring their M4 pins onto the M4 tracks. Off the tracks the router finds no
+# access point on most of their pins.
 set constants_x [snap [expr {[lindex $keepout 2] + $constants_gap}] $grid_x]
 set constants_y [snap [expr {$band_middle - $constants_height / 2}] 0.27]
-place_macro -macro_name $constants -location [list $constants_x $constants_y] -orientation R0 -exact
+place_macro -macro_name $constants -location [list $constants_x $constants_y] -orientation R0
 
 set west_inner_x [expr {floor(([lindex $keepout 0] - $fitter_ring - $store_width) / $grid_x) * $grid_x}]
 set east_inner_x [expr {ceil(($constants_x + $constants_width + $store_channel) / $grid_x) * $grid_x}]
@@ -96,8 +99,8 @@ foreach {directory list} $store {
         set x [expr {$east_inner_x + ($column - 3) * $column_pitch}]
         set orient R0
     }
-    place_macro -macro_name $directory -location [list $x $upper_y] -orientation $orient -exact
-    place_macro -macro_name $list -location [list $x $lower_y] -orientation $orient -exact
+    place_macro -macro_name $directory -location [list $x $upper_y] -orientation $orient
+    place_macro -macro_name $list -location [list $x $lower_y] -orientation $orient
     incr column
 }
 
@@ -224,5 +227,8 @@ puts $report [format "die_um %.3f %.3f\naspect %.3f\ntop_cell_area_um2 %.1f\ntop
     $die_width $die_height [expr {$die_height / $die_width}] [micron [micron $cell_area]] [micron [micron $row_area]] \
     [expr {100 * $cell_area / $row_area}]]
 close $report
+
+# Every pin of the cells and memories must have an access point for the router
+pin_access
 
 save_stage 2_floorplan

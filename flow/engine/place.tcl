@@ -6,7 +6,7 @@ load_stage 2_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-global_placement -density $placement_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
 # Scan chains
 # Each domain gets its own chain, ordered in a serpentine over bands of 20 um
@@ -76,6 +76,7 @@ close $report
 
 # Repair and legalisation
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin

@@ -37,19 +37,25 @@ set max_layer M7
 set clock_min_layer M4
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-# the hit and track port registers must lie within 30 ps of the mean arrival
 set clock_max_skew 30
-# The band memories' clock pins face the fitter, so one level above the leaves
-# brings them in about with the flops.
+# the hit and track port registers must lie within this of the mean arrival (ps)
+set port_register_skew 30
+# Each memory clock buffer hangs two levels above the leaves, so the memories are
+# clocked about 40 ps ahead of the flops. That covers most of the 50 ps hold of their
+# inputs, which at one level took a thousand write data pins two to six hold buffers each.
 set memory_clock_buffer BUFx12_ASAP7_75t_R
-set memory_clock_levels {fakeram_256x128 1 fakeram_256x64 1}
-# delay of one level of the register tree, to turn the tiles' insertion delay into levels
-set clock_level_delay 50.0
+set memory_clock_levels {fakeram_256x128 2 fakeram_256x64 2}
 set rst_buffer BUFx12f_ASAP7_75t_SL
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set placement_density 0.55
-set hold_margin 10
+# Repair already counts what switching neighbours take from hold (set_signoff_aim),
+# so the margin is small. A margin of 10 ps doubled the hold buffers after the tree.
+set hold_margin 3
+# Hold repair may use the delay cells, which the kit's list bars for other repairs.
+# With the two slowest alone, three of them (287 ps) landed on a hit input ahead of
+# its setup cone and cost 150 ps of setup.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 0
 set routing_adjustment 0.25
 # fill and decap cells of every Vt, since each row piece takes the implant of its neighbours
