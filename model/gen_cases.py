@@ -476,6 +476,45 @@ def gen_engine_fitsat():
     engine_case("fitsat", writes, event_streams(events), threshold=0xFFFF)
 
 
+# engine_roads
+
+def gen_engine_roads():
+    """28 patterns in every tile, which share one chained bin on each of layers 0 to 2.
+    The first event fires all of them, seven roads per bank, and the second most of
+    them, so each bank's road queue fills while the fitter works through the roads.
+    Many roads have exactly five layers, so a lost ID loses a track. The third event
+    floods layer 0 with hits of the chained bin, whose lookups are slow, so the stop
+    bits must hold the ingress."""
+    rng = random.Random(31)
+    rows_taken = [set() for _ in range(am.LAYERS)]
+    shared = [free_superstrip(rng, rows_taken[layer]) for layer in range(3)]
+    for layer in range(3):
+        for offset in range(1, 4):
+            rows_taken[layer].add((am.home_row(shared[layer]) + offset) % am.ROWS)
+    spread = [[free_superstrip(rng, rows_taken[layer]) for _ in range(count)]
+              for layer, count in ((3, 7), (4, 4), (5, 4))]
+    patterns = []
+    for second in range(4):
+        for first in range(7):
+            superstrips = shared + [spread[0][first], spread[1][second], spread[2][(2 * first + second) % 4]]
+            patterns.append((superstrips, 0))
+    memories = am.load_bank(patterns)
+    writes = apb_tile_writes(memory_rows(memories))
+
+    events = []
+    shared_hits = [[(shared[layer], rng.randrange(64))] for layer in range(3)]
+    kept = ([7, 4, 2], [5, 4, 3])
+    for tag, counts in zip((3000, 3001), kept):
+        hits = list(shared_hits)
+        for layer in range(3, 6):
+            chosen = rng.sample(spread[layer - 3], counts[layer - 3])
+            hits.append([(ss, rng.randrange(64)) for ss in chosen])
+        events.append((tag, hits))
+    flood = [[(shared[0], rng.randrange(64)) for _ in range(24)]] + [[] for _ in range(5)]
+    events.append((3002, flood))
+    engine_case("roads", writes, event_streams(events), threshold=0xFFFF)
+
+
 # engine_alias
 
 def gen_engine_alias():
@@ -1083,6 +1122,7 @@ def main():
     gen_engine_burst()
     gen_engine_tags()
     gen_engine_threshold()
+    gen_engine_roads()
     gen_tile_basic()
     gen_tile_stress()
     gen_tile_forward()

@@ -62,22 +62,48 @@ module am_engine_tb;
   logic         apb_pslverr;
   logic [9:0]   scan_out;
 
+  // The inputs reach the engine a little after the clock edges. Driven on an edge
+  // itself, they would race a netlist's clock tree in a simulation without delays.
+  localparam real INPUT_DELAY_NS = 0.02;
+
+  logic         dut_rst_n;
+  logic [5:0]   dut_hit_valid;
+  logic [191:0] dut_hit_data;
+  logic         dut_track_ready;
+  logic         dut_apb_presetn;
+  logic         dut_apb_psel;
+  logic         dut_apb_penable;
+  logic         dut_apb_pwrite;
+  logic [23:0]  dut_apb_paddr;
+  logic [31:0]  dut_apb_pwdata;
+
+  assign #(INPUT_DELAY_NS) dut_rst_n = rst_n;
+  assign #(INPUT_DELAY_NS) dut_hit_valid = hit_valid;
+  assign #(INPUT_DELAY_NS) dut_hit_data = hit_data;
+  assign #(INPUT_DELAY_NS) dut_track_ready = track_ready;
+  assign #(INPUT_DELAY_NS) dut_apb_presetn = apb_presetn;
+  assign #(INPUT_DELAY_NS) dut_apb_psel = apb_psel;
+  assign #(INPUT_DELAY_NS) dut_apb_penable = apb_penable;
+  assign #(INPUT_DELAY_NS) dut_apb_pwrite = apb_pwrite;
+  assign #(INPUT_DELAY_NS) dut_apb_paddr = apb_paddr;
+  assign #(INPUT_DELAY_NS) dut_apb_pwdata = apb_pwdata;
+
   am_engine dut (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .hit_valid   (hit_valid),
-    .hit_data    (hit_data),
+    .rst_n       (dut_rst_n),
+    .hit_valid   (dut_hit_valid),
+    .hit_data    (dut_hit_data),
     .hit_ready   (hit_ready),
     .track_valid (track_valid),
     .track_data  (track_data),
-    .track_ready (track_ready),
+    .track_ready (dut_track_ready),
     .apb_pclk    (apb_pclk),
-    .apb_presetn (apb_presetn),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
+    .apb_presetn (dut_apb_presetn),
+    .apb_psel    (dut_apb_psel),
+    .apb_penable (dut_apb_penable),
+    .apb_pwrite  (dut_apb_pwrite),
+    .apb_paddr   (dut_apb_paddr),
+    .apb_pwdata  (dut_apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
@@ -492,6 +518,7 @@ module am_engine_tb;
     case (ready_mode)
       0: track_ready <= 1'b1;
       1: track_ready <= core_random[1:0] != 2'd0;
+      3: track_ready <= 1'b0;
       default: begin
         // long stalls with short open stretches
         if (ready_hold > 0) begin
@@ -506,6 +533,14 @@ module am_engine_tb;
         end
       end
     endcase
+  end
+
+  // The port masks act as soon as rst_n falls, before any clock edge.
+  always @(negedge rst_n) begin
+    #0.05;
+    if (outputs_valid && (track_valid !== 1'b0 || hit_ready !== 6'd0)) begin
+      fail($sformatf("track_valid %b and hit_ready %b do not fall with rst_n", track_valid, hit_ready));
+    end
   end
 
   // watchdog
@@ -646,6 +681,42 @@ module am_engine_tb;
         clear_wait();
       end
     end
+  endtask
+
+  // Tile and constants accesses wait for a running clear. The first read is abandoned
+  // by apb_presetn while it waits; the next ones must return the cleared rows.
+  task automatic clear_with_waiting_access();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [23:0] address;
+    bit error;
+    bit done;
+    address = readback_address[0];
+    apb_write(ADDRESS_CTRL, 32'h2);
+    fork
+      begin
+        apb_transfer(1'b0, address, 32'd0, read_data, error, done);
+        if (done) begin
+          fail("a tile read during the clear ends before the clear does");
+        end
+      end
+      begin
+        repeat (3) @(posedge apb_pclk);
+        #1.0;
+        apb_abort = 1'b1;
+        apb_presetn = 1'b0;
+      end
+    join
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_abort = 1'b0;
+    apb_presetn = 1'b1;
+    apb_check(address, 32'd0, "tile row read behind a clear");
+    apb_check(24'h001010, 32'd0, "constants row 1 read after a clear");
+    clear_wait();
+    apb_check({address[23:4], 2'd1, 2'd0}, 32'd0, "tile row word 1 after a clear");
   endtask
 
   task automatic clear_wait();
@@ -842,6 +913,25 @@ module am_engine_tb;
     end
   endtask
 
+  // Tile window rules with the engine disabled: the status code is read only, its
+  // other rows and words read zero, codes 10 to 13 pass to the tile and read zero,
+  // and a nonzero field in bits 21:19 errs.
+  task automatic check_tile_window();
+    logic [31:0] data;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      apb_write({1'b1, 1'b0, 3'd0, 3'(tile), 4'd15, 8'd0, 2'd0, 2'd0}, 32'h0000_0001, 1'b1);
+      apb_write({1'b1, 1'b0, 3'd0, 3'(tile), 4'd15, 8'd1, 2'd3, 2'd0}, 32'h0000_0001, 1'b1);
+    end
+    apb_write({1'b1, 1'b1, 3'd0, 3'd0, 4'd15, 8'd0, 2'd0, 2'd0}, 32'h0000_0001, 1'b1);
+    apb_check({1'b1, 1'b0, 3'd0, 3'd5, 4'd15, 8'd2, 2'd0, 2'd0}, 32'd0, "tile 5 status row 2");
+    apb_check({1'b1, 1'b0, 3'd0, 3'd6, 4'd15, 8'd1, 2'd1, 2'd0}, 32'd0, "tile 6 status row 1 word 1");
+    apb_check({1'b1, 1'b0, 3'd0, 3'd2, 4'd15, 8'd0, 2'd2, 2'd0}, 32'd0, "tile 2 status row 0 word 2");
+    apb_check({1'b1, 1'b0, 3'd0, 3'd3, 4'd12, 8'd7, 2'd1, 2'd0}, 32'd0, "tile 3 code 12");
+    apb_write({1'b1, 1'b0, 3'd0, 3'd4, 4'd11, 8'd3, 2'd3, 2'd0}, 32'hFFFF_FFFF);
+    apb_read({1'b1, 1'b0, 3'd2, 3'd0, 4'd0, 8'd0, 2'd0, 2'd0}, data, 1'b1);
+    apb_write({1'b1, 1'b0, 3'd4, 3'd1, 4'd6, 8'd0, 2'd0, 2'd0}, 32'd0, 1'b1);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -923,11 +1013,28 @@ module am_engine_tb;
   endtask
 
   // rst_n alone for a given number of cycles in mid-traffic, then the register writes
-  // start in the first apb_pclk cycle after the release.
-  task automatic core_reset_in_traffic(input int length, input bit with_apb = 1'b0);
-    @(posedge clk);
+  // start in the first apb_pclk cycle after the release. With hold_track the reset
+  // waits for a track word held on the port, which must fall with rst_n.
+  task automatic core_reset_in_traffic(input int length, input bit with_apb = 1'b0, input bit hold_track = 1'b0);
+    int previous_mode;
+    int waited;
+    previous_mode = ready_mode;
+    if (hold_track) begin
+      ready_mode = 3;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (!(track_valid === 1'b1 && track_ready === 1'b0) && waited < 5000);
+      if (waited >= 5000) begin
+        fail("no track word is held on the port before the reset");
+      end
+    end else begin
+      @(posedge clk);
+    end
     #0.1;
     rst_n = 1'b0;
+    ready_mode = previous_mode;
     if (with_apb) begin
       apb_abort = 1'b1;
       apb_presetn = 1'b0;
@@ -1003,9 +1110,13 @@ module am_engine_tb;
     end
   endtask
 
-  task automatic start_case();
+  task automatic start_case(input bit access_during_clear = 1'b0);
     source_on = 1'b1;
-    clear_memories();
+    if (access_during_clear) begin
+      clear_with_waiting_access();
+    end else begin
+      clear_memories();
+    end
     apply_config();
     if (!hits_allowed) begin
       fail("the configuration never sets CTRL.enable");
@@ -1045,9 +1156,9 @@ module am_engine_tb;
     apb_read(24'h010000, data, 1'b1);
     apb_write(24'h80E000, 32'd0, 1'b1);
 
-    // A clear while enabled must leave the memories alone, which the later tracks
-    // show. Whether the write errs is not specified, so only CTRL is checked here.
-    apb_transfer(1'b1, ADDRESS_CTRL, 32'h3, data, error, done);
+    // A clear while enabled errs and leaves the memories alone, which the later
+    // tracks show.
+    apb_write(ADDRESS_CTRL, 32'h3, 1'b1);
     apb_read(ADDRESS_CTRL, data);
     if (data[1:0] !== 2'b01) begin
       fail($sformatf("CTRL reads %h after a clear while enabled", data));
@@ -1374,7 +1485,7 @@ module am_engine_tb;
     end
     case (test_name)
       "workload": case_name = "engine_nominal";
-      "fitsat": case_name = "engine_fitsat";
+      "fitsat": case_name = "engine_roads";
       "alias": case_name = "engine_alias";
       "late": case_name = "engine_late";
       "burst": case_name = "engine_burst";
@@ -1400,16 +1511,36 @@ module am_engine_tb;
     reset_both_minimum();
 
     case (test_name)
-      "workload", "fitsat": begin
+      "workload": begin
         ready_mode = 0;
         start_case();
         wait_done();
         check_counters(1'b0);
-        if (test_name == "workload") begin
-          report_hit_cycles();
-        end else begin
-          report_fit_cycles();
-        end
+        report_hit_cycles();
+      end
+
+      "fitsat": begin
+        // First a case that fills every bank's road queue, with random back-pressure
+        // on the tracks. It runs first so that the tiles meet it from their power-up
+        // state. Then the fitter's case from a core reset, with the track port open.
+        ready_mode = 1;
+        start_case();
+        wait_done();
+        check_counters(1'b0);
+        apb_write(ADDRESS_CTRL, 32'd0);
+        check_tile_status(meta[12] + meta[9]);
+
+        load_case("engine_fitsat");
+        rebuild_rows();
+        start_second_pass();
+        first_track_cycle = -1;
+        last_track_cycle = -1;
+        reset_both_minimum();
+        ready_mode = 0;
+        start_case();
+        wait_done();
+        check_counters(1'b0);
+        report_fit_cycles();
       end
 
       "alias": begin
@@ -1430,7 +1561,7 @@ module am_engine_tb;
         ready_mode = 1;
         start_second_pass();
         wait_hits(30);
-        core_reset_in_traffic(60);
+        core_reset_in_traffic(60, 1'b0, 1'b1);
         wait_done();
         check_counters(1'b1);
       end
@@ -1445,6 +1576,7 @@ module am_engine_tb;
         apb_write(ADDRESS_CTRL, 32'd0);
         check_readback();
         check_tile_status(meta[12] + meta[9]);
+        check_tile_window();
         ready_mode = 1;
         start_second_pass();
         apply_register_config();
@@ -1455,10 +1587,10 @@ module am_engine_tb;
       end
 
       "tags": begin
-        // long track stalls and accesses while running, then apb_presetn alone in
-        // mid-traffic on a second pass, which must not change any result
+        // accesses behind a clear, long track stalls and accesses while running, then
+        // apb_presetn alone in mid-traffic on a second pass, which must not change any result
         ready_mode = 2;
-        start_case();
+        start_case(1'b1);
         wait_events(event_total / 4);
         running_accesses();
         wait_done();
