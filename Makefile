@@ -124,7 +124,7 @@ ci-model:
 
 ci-bench:
 	signoff run signoff/am_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_CI)/am_tile
-	signoff run signoff/am_engine.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_CI)/am_engine
+	signoff run signoff/am_engine.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_CI)/am_engine
 
 ci-tile:
 	$(MAKE) route-tile views-tile gds-tile
@@ -137,6 +137,11 @@ ci-engine: ci-tile
 	signoff run signoff/am_engine.toml --early $(ENGINE_DIR)/3_place.def --out $(SIGNOFF_CI)/am_engine.early
 	$(MAKE) check-floorplan check-floorplan-fails check-flow-fails
 
+# checks across the levels on the final layouts, and the tile's equivalence
+ci-checks: ci-engine
+	$(MAKE) checks checks-fails
+	$(MAKE) equiv-tile equiv-tile-fails
+
 # the flow check must see a bad report fail
 check-flow-fails:
 	@if python3 flow/check_flow.py --design am_tile --log tests/cases/flow_check_bad.log \
@@ -144,12 +149,12 @@ check-flow-fails:
 	  echo "check_flow.py passed a bad report"; exit 1; \
 	else echo "check_flow.py failed the bad report as it should"; fi
 
-ci: ci-model ci-bench ci-engine
+ci: ci-model ci-bench ci-engine ci-checks
 
 include flow/engine.mk
 
-# The engine is checked at its last stage; until it routes, that is placement.
-ENGINE_CHECK_STAGE ?= 3_place
+# The engine is checked at its last stage.
+ENGINE_CHECK_STAGE ?= 5_route
 ENGINE_CHECK_ENV = DESIGN=am_engine RESULTS=$(ENGINE_DIR) NETLIST=$(ENGINE_NETLIST) SDC_FUNC=$(ENGINE_SDC) \
   SDC_SHIFT=$(ENGINE_SHIFT_SDC) SETTINGS=flow/engine/settings.tcl BLOCK_LEFS=$(ENGINE_TILE_LEF) \
   BLOCK_SLOW_LIBS="$(ENGINE_TILE_SLOW_LIBS)" BLOCK_FAST_LIBS="$(ENGINE_TILE_FAST_LIBS)" CHECK_STAGE=$(ENGINE_CHECK_STAGE) \
@@ -159,13 +164,16 @@ final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_ch
 	python3 flow/check_flow.py --design am_engine --log $(ENGINE_DIR)/logs/final_check.log \
 	  $(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),--placed-only,--drc $(ENGINE_DIR)/reports/5_route_drc.rpt)
 
-.PHONY: final-check-tile final-check-engine ci ci-model ci-bench ci-tile ci-engine check-flow-fails
+.PHONY: final-check-tile final-check-engine ci ci-model ci-bench ci-tile ci-engine ci-checks check-flow-fails
+
+include flow/checks.mk
+include tools/equivalence.mk
 
 # layout pictures committed under runs/ (the README shows the tile's)
 PICTURE_RESOLUTION ?= 0.3
 PICTURE_RUN := openroad -exit -no_splash
-runs/am_tile.png: $(TILE_DIR)/5_route.odb flow/common/picture.tcl
-	env PICTURE_DEF=$(TILE_DIR)/5_route.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+runs/am_tile.png: $(TILE_DIR)/$(TILE_LAST_STAGE).odb flow/common/picture.tcl
+	env PICTURE_DEF=$(TILE_DIR)/$(TILE_LAST_STAGE).def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/common/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
 runs/am_engine.png: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/picture.tcl
 	env PICTURE_DEF=$(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.0 \

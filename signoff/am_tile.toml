@@ -44,6 +44,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
 
+# The tile keeps each bank's event parity itself, toggled at the end markers, so the
+# lanes' parity bits are not read here. The broadcast carries them for the top.
+[[allow]]
+what = "unread_input"
+names = ["bc_lane[10]", "bc_lane[24]", "bc_lane[38]", "bc_lane[52]", "bc_lane[66]", "bc_lane[80]"]
+reason = "the lane's event parity bit; every bank counts its own parity from the end markers"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
