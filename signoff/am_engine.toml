@@ -49,6 +49,12 @@ modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
+# APB transfers are word aligned, so the byte offset of the address is not decoded.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned; the two byte-offset bits are not decoded"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
