@@ -32,3 +32,29 @@ run again on it yet.
 Sign-off's setup slack (-39 ps) is 35 ps better than the flow's final check on the same
 layout (-73.9 ps), and its hold slack is positive where the flow read -3.9 ps. The worst
 path is the one the RTL change to the road port addresses.
+
+Second whole sign-off
+---------------------
+
+Run tile-signoff-2 took layout tile-flow-4 (the tile RTL of ``265d48f``, the flow with
+its ECO stage, sources as committed at ``8c68c65``) through every group with
+``--record`` (43 minutes at ``-j 4``). Its figures are in ``runs/signoff.csv``, written
+by that run, and its summary lines in ``signoff/am_tile_full_2.txt``.
+
+=============  ========  =====================================================================
+Group          Result    Figure or cause
+=============  ========  =====================================================================
+slack          pass      setup +45.2 ps (SS), hold +4.0 ps (FF), every mode and corner
+gatesim        pass      16 runs on the synthesized and the routed netlist
+power          pass      108.6 mW at the typical corner, from the workload's activity
+drc, lvs       pass      on 66 of 330 windows; the memories are black boxes
+structure      fail      the six lane parity bits, unread by design; listed under
+                         ``[[allow]]`` since, and the group passes alone
+ir             fail      1.61% on VDD and 1.64% on VSS against 0.5%, at the bitmap register
+                         file of bank 3 near the south edge
+=============  ========  =====================================================================
+
+The tile's flow check reads hold -11.5 ps at the fast corner where sign-off reads
++4.0 ps, and setup +10.1 ps where sign-off reads +45.2 ps, so the flow's own figures
+are the more pessimistic ones. The hold margin left for flat timing at the top is
+smaller than the 4 to 6 ps that flat timing is known to take from a block's hold.
