@@ -30,8 +30,20 @@ place-engine-ci-1   am_engine      placement   -308.4  -189.9   -27.6   -       
 place-engine-0      am_engine      placement   -350    -415     -26     -         -                        `engine_placement.rst`_
 place-engine-4      am_engine      placement   -135    -73      -32     -         -      13.3% of rows
 place-engine-5      am_engine      placement   -175    -147     -27     -         -      13.3% of rows     final check estimate: -270
+tile-flow-4         am_tile        placement   +39.0   0        -32.6   -         -      66.2% util.       RTL 265d48f, sources at 8c68c65;
+                                                                                                           `tile_signoff.rst`_
+tile-flow-4         am_tile        clock tree  -23.8   -0.04    -17.9   -         -
+tile-flow-4         am_tile        global rt.  -52.0   -0.43    -20.8   0 (26s)   -
+tile-flow-4         am_tile        ECO         +10.1   0        -11.5   -         0      69.4% util.       extracted, final flow check
+tile-signoff-2      am_tile        sign-off    +45.2   0        +4.0    -         0                        whole run; ir open
+route-engine-1      am_engine      placement   -80.8   -5.98    -25.7   -         -      14.6% of rows     RTL d3f8e84, sources at 8c68c65
+route-engine-1      am_engine      clock tree  -289.1  -583.9   -14.9   -         -                        7,955 hold buffers
+route-engine-1      am_engine      global rt.  -388.7  -766.6   -6.0    0         -
+route-engine-1      am_engine      detail rt.  -268.8  -279.7   -3.4    -         0      58,354 cells      extracted, final flow check
+engine-signoff-1    am_engine      sign-off    -118.3  -30.5    met     -         -                        whole run
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
 .. _tile_closure.rst: tile_closure.rst
 .. _engine_placement.rst: engine_placement.rst
+.. _tile_signoff.rst: tile_signoff.rst
