@@ -6,6 +6,12 @@
 proc hook_constraints {} {
     set_signoff_aim
     set_opt_config -area_per_period 20
+    # Sign-off models no crosstalk. A level whose settings clear repair_crosstalk
+    # repairs without the aim's crosstalk terms, which at the top cost about 200 ps
+    # of setup and padded the hit inputs with hold cells that sign-off did not need.
+    if {[info exists ::repair_crosstalk] && !$::repair_crosstalk} {
+        set_signoff_parts -crosstalk_terms 0
+    }
 }
 
 # Extra arguments of the clock tree: a bound on skew keeps the registers of the
