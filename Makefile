@@ -154,7 +154,7 @@ ci: ci-model ci-bench ci-engine ci-checks
 include flow/engine.mk
 
 # The engine is checked at its last stage.
-ENGINE_CHECK_STAGE ?= 5_route
+ENGINE_CHECK_STAGE ?= $(ENGINE_LAST_STAGE)
 ENGINE_CHECK_ENV = DESIGN=am_engine RESULTS=$(ENGINE_DIR) NETLIST=$(ENGINE_NETLIST) SDC_FUNC=$(ENGINE_SDC) \
   SDC_SHIFT=$(ENGINE_SHIFT_SDC) SETTINGS=flow/engine/settings.tcl BLOCK_LEFS=$(ENGINE_TILE_LEF) \
   BLOCK_SLOW_LIBS="$(ENGINE_TILE_SLOW_LIBS)" BLOCK_FAST_LIBS="$(ENGINE_TILE_FAST_LIBS)" CHECK_STAGE=$(ENGINE_CHECK_STAGE) \
@@ -162,7 +162,7 @@ ENGINE_CHECK_ENV = DESIGN=am_engine RESULTS=$(ENGINE_DIR) NETLIST=$(ENGINE_NETLI
 final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_check.tcl
 	$(call run_stage,flow/common/final_check.tcl,$(ENGINE_DIR)/logs/final_check.log,$(ENGINE_CHECK_ENV))
 	python3 flow/check_flow.py --design am_engine --log $(ENGINE_DIR)/logs/final_check.log \
-	  $(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),--placed-only,--drc $(ENGINE_DIR)/reports/5_route_drc.rpt)
+	  $(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),--placed-only,--drc $(ENGINE_DIR)/reports/$(ENGINE_CHECK_STAGE)_drc.rpt)
 
 .PHONY: final-check-tile final-check-engine ci ci-model ci-bench ci-tile ci-engine ci-checks check-flow-fails
 

@@ -21,9 +21,10 @@ FLAT_CORNERS := slow fast
 
 # Before routing the engine's wires are estimated from its placement, one SPEF per
 # corner, and its clocks stay ideal until the tree is built.
-ifeq ($(FLAT_ENGINE_STAGE),5_route)
-FLAT_ENGINE_SPEF_slow ?= $(firstword $(wildcard $(FLAT_ENGINE_DIR)/5_route.slow.spef) $(FLAT_ENGINE_DIR)/5_route.check.spef)
-FLAT_ENGINE_SPEF_fast ?= $(firstword $(wildcard $(FLAT_ENGINE_DIR)/5_route.fast.spef) $(FLAT_ENGINE_DIR)/5_route.check.spef)
+FLAT_ENGINE_ROUTED := $(filter 5_route 6_eco,$(FLAT_ENGINE_STAGE))
+ifneq ($(FLAT_ENGINE_ROUTED),)
+FLAT_ENGINE_SPEF_slow ?= $(firstword $(wildcard $(FLAT_ENGINE_DIR)/$(FLAT_ENGINE_STAGE).slow.spef) $(FLAT_ENGINE_DIR)/$(FLAT_ENGINE_STAGE).check.spef)
+FLAT_ENGINE_SPEF_fast ?= $(firstword $(wildcard $(FLAT_ENGINE_DIR)/$(FLAT_ENGINE_STAGE).fast.spef) $(FLAT_ENGINE_DIR)/$(FLAT_ENGINE_STAGE).check.spef)
 FLAT_PARASITICS_NOTE := extracted from the routed engine
 else
 FLAT_ENGINE_SPEF_slow ?= $(FLAT_DIR)/engine_estimate_slow.spef
@@ -44,7 +45,7 @@ flat-estimate flat-sessions: THREADS = $(FLAT_THREADS)
 FLAT_ESTIMATE_DB := $(FLAT_ENGINE_DIR)/$(FLAT_ENGINE_STAGE).odb
 flat-estimate:
 	@mkdir -p $(FLAT_DIR)
-ifneq ($(FLAT_ENGINE_STAGE),5_route)
+ifeq ($(FLAT_ENGINE_ROUTED),)
 	$(call need_files,$(FLAT_ESTIMATE_DB) $(ENGINE_TILE_LEF))
 	@if [ ! -s $(FLAT_ENGINE_SPEF_slow) ] || [ $(FLAT_ESTIMATE_DB) -nt $(FLAT_ENGINE_SPEF_slow) ]; then \
 	  echo "estimating the engine's wires from $(FLAT_ESTIMATE_DB)"; \

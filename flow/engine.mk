@@ -1,6 +1,6 @@
 # am_engine rules: synthesis with the tiles as black boxes, then the layout stages
 
-.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine gds-engine engine early-engine check-floorplan check-floorplan-fails clean-engine
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine gds-engine engine early-engine check-floorplan check-floorplan-fails clean-engine
 
 ENGINE_TOP_FILE ?= rtl/am_engine.sv
 ENGINE_RTL := rtl/am_pkg.sv $(filter-out rtl/am_pkg.sv rtl/am_engine.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -35,7 +35,9 @@ $(ENGINE_NETLIST): $(ENGINE_DIR)/synth.inputs
 synth-engine: $(ENGINE_NETLIST)
 
 # layout stages, each from the database of the one before
-ENGINE_STAGES := $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/5_route.odb
+ENGINE_STAGES := $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/5_route.odb \
+  $(ENGINE_DIR)/6_eco.odb
+ENGINE_LAST_STAGE := 6_eco
 $(ENGINE_STAGES): export DESIGN = am_engine
 $(ENGINE_STAGES): export RESULTS = $(ENGINE_DIR)
 $(ENGINE_STAGES): export NETLIST = $(ENGINE_NETLIST)
@@ -47,7 +49,7 @@ $(ENGINE_STAGES): export BLOCK_SLOW_LIBS = $(ENGINE_TILE_SLOW_LIBS)
 $(ENGINE_STAGES): export BLOCK_FAST_LIBS = $(ENGINE_TILE_FAST_LIBS)
 ENGINE_STAGE_WORDS = $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) $(ENGINE_TILE_SLOW_LIBS) $(ENGINE_TILE_FAST_LIBS)
 ENGINE_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/engine/settings.tcl $(ENGINE_SDC) \
-  $(ENGINE_SHIFT_SDC) $(ENGINE_TILE_LEF) $(ENGINE_TILE_SLOW_LIBS) $(ENGINE_TILE_FAST_LIBS)
+  $(ENGINE_SHIFT_SDC) $(ENGINE_TILE_LEF) $(ENGINE_TILE_SLOW_LIBS) $(ENGINE_TILE_FAST_LIBS) $(STAGE_HOOKS)
 
 $(ENGINE_DIR)/floorplan.inputs: $(ENGINE_NETLIST) FORCE
 	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_COMMON) flow/engine/floorplan.tcl flow/engine/pdn.tcl,$(ENGINE_STAGE_WORDS))
@@ -74,11 +76,17 @@ $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/route.inputs
 	$(call run_stage,flow/engine/route.tcl,$(ENGINE_DIR)/logs/5_route.log)
 route-engine: $(ENGINE_DIR)/5_route.odb
 
-# Stream out: the routed DEF with the cells' and the tiles' drawn layouts. The SRAMs
+$(ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(ENGINE_DIR)/5_route.odb $(ENGINE_COMMON) flow/engine/eco.tcl,$(ENGINE_STAGE_WORDS))
+$(ENGINE_DIR)/6_eco.odb: $(ENGINE_DIR)/eco.inputs
+	$(call run_stage,flow/engine/eco.tcl,$(ENGINE_DIR)/logs/6_eco.log)
+eco-engine: $(ENGINE_DIR)/6_eco.odb
+
+# Stream out: the last stage's DEF with the cells' and the tiles' drawn layouts. The SRAMs
 # have none and stay as their LEF views. Paths are absolute, because the LEF/DEF reader
 # takes relative ones from the DEF's folder.
-$(ENGINE_DIR)/am_engine.gds: $(ENGINE_DIR)/5_route.odb $(ENGINE_TILE_GDS) flow/common/gds.py
-	python3 flow/common/gds.py --def $(ENGINE_DIR)/5_route.def --top am_engine \
+$(ENGINE_DIR)/am_engine.gds: $(ENGINE_DIR)/$(ENGINE_LAST_STAGE).odb $(ENGINE_TILE_GDS) flow/common/gds.py
+	python3 flow/common/gds.py --def $(ENGINE_DIR)/$(ENGINE_LAST_STAGE).def --top am_engine \
 	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(ENGINE_TILE_LEF)),--lef $(lef)) \
 	  $(foreach gds,$(KIT_GDS) $(abspath $(ENGINE_TILE_GDS)),--gds $(gds)) --output $@

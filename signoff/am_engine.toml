@@ -10,7 +10,7 @@ build = "build"
 
 [files]
 synth = "$build/synth/am_engine.v"
-def = "$build/flow/am_engine/5_route.def"
+def = "$build/flow/am_engine/6_eco.def"
 gds = "$build/flow/am_engine/am_engine.gds"
 
 # Hardened tile, from the tile flow

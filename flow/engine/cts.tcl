@@ -34,6 +34,11 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
+
+# Hold padding lands on paths that also miss setup, such as the hit inputs, whose hold
+# need comes from the derates on the tree. Setup is repaired once more with the hold
+# buffers kept in place.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -14,6 +14,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -49,17 +49,26 @@ set rst_buffer BUFx12f_ASAP7_75t_SL
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set placement_density 0.55
-# Repair already counts what switching neighbours take from hold (set_signoff_aim),
-# so the margin is small. A margin of 10 ps doubled the hold buffers after the tree.
+# A margin of 10 ps doubled the hold buffers after the tree; with 3 ps sign-off read
+# +6 ps of hold at the fast corner.
 set hold_margin 3
-# Hold repair may use the delay cells, which the kit's list bars for other repairs.
-# With the two slowest alone, three of them (287 ps) landed on a hit input ahead of
-# its setup cone and cost 150 ps of setup.
-set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold repair may use the two fastest delay cells, which the kit's list bars for other
+# repairs. With the two slowest alone, three of them (287 ps) landed on a hit input
+# ahead of its setup cone and cost 150 ps of setup. With all four, an HB4xp67 (142 ps
+# at the slow corner) still stood ahead of five hit input registers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
 set setup_margin 0
+# Repair times wires without crosstalk, as sign-off does (see the constraints hook)
+set repair_crosstalk 0
 set routing_adjustment 0.25
 # fill and decap cells of every Vt, since each row piece takes the implant of its neighbours
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# ECO on the routed database: rounds of repair on extracted wires, and the margins
+# that end them (ps)
+set eco_rounds 2
+set eco_setup_margin 0
+set eco_hold_margin 3
