@@ -3,10 +3,14 @@
 include = "signoff/am_tile.limits.toml"
 design = "designs/am_tile.json"
 
+# The build folder of make's BUILD; -D build=FOLDER judges another one
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/am_tile.v"
-def = "build/flow/am_tile/6_eco.def"
-gds = "build/flow/am_tile/am_tile.gds"
+synth = "$build/synth/am_tile.v"
+def = "$build/flow/am_tile/6_eco.def"
+gds = "$build/flow/am_tile/am_tile.gds"
 
 [[macro]]
 name = "fakeram_256x128"
