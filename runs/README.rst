@@ -41,6 +41,16 @@ route-engine-1      am_engine      clock tree  -289.1  -583.9   -14.9   -       
 route-engine-1      am_engine      global rt.  -388.7  -766.6   -6.0    0         -
 route-engine-1      am_engine      detail rt.  -268.8  -279.7   -3.4    -         0      58,354 cells      extracted, final flow check
 engine-signoff-1    am_engine      sign-off    -118.3  -30.5    met     -         -                        whole run
+tile-flow-5         am_tile        placement   +0.6    0        -32.7   -         -      66.2% util.       denser power grid, sources at 25bca59
+tile-flow-5         am_tile        clock tree  -10.0   -0.02    +0.1    -         -
+tile-flow-5         am_tile        global rt.  -57.7   -1.77    +0.9    0         -
+tile-flow-5         am_tile        ECO         -1.4    -0.002   +3.6    -         0                        extracted, final flow check
+tile-ir-2           am_tile        sign-off    +29.4   0        +17.9   -         -                        ir and slack groups: drop 0.22%
+route-engine-2      am_engine      placement   +47.1   0        -2.9    -         -                        repair without crosstalk terms,
+                                                                                                           sources at f8aeb97, tile-flow-5
+route-engine-2      am_engine      clock tree  +2.3    0        -16.1   -         -
+route-engine-2      am_engine      global rt.  -20.9   -0.76    -17.1   0 (3s)    -
+route-engine-2      am_engine      ECO         +2.3    0        +4.2    -         0      58,562 cells      extracted, final flow check
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
