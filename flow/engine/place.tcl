@@ -77,9 +77,11 @@ close $report
 # Repair and legalisation
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-# buffer_ports passes over apb_presetn, which sign-off wants buffered like every port
+# buffer_ports passes over apb_presetn, which sign-off wants buffered like every port.
+# The port's net is kept, or setup repair takes the buffer out again.
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net apb_presetn -buffer_name apb_presetn_input \
     -net_name apb_presetn_buffered
+set_dont_touch [get_nets apb_presetn]
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin

@@ -71,4 +71,5 @@ foreach vt {R L SL} {
 # that end them (ps)
 set eco_rounds 2
 set eco_setup_margin 0
-set eco_hold_margin 3
+# Sign-off read hold 1.5 ps short on track_ready paths where the flow read +4.2 ps
+set eco_hold_margin 10
