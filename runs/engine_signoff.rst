@@ -1,0 +1,55 @@
+First whole sign-off of the top
+===============================
+
+Run engine-signoff-1 took layout route-engine-1 (the RTL of ``d3f8e84``, the top's flow
+as committed at ``8c68c65``, the tile of tile-flow-4) through every group of the
+sign-off command at ``-j 4``. Its summary lines are in ``signoff/am_engine_full_1.txt``.
+The layout files in the build folder were replaced by route-engine-2 about 100 minutes
+into the run, while gatesim and drc were still running, so those two groups did not
+judge route-engine-1 alone and their results are left out here.
+
+=============  ========  =====================================================================
+Group          Result    Figure or cause
+=============  ========  =====================================================================
+slack          fail      setup -118.3 ps at SS in mode func, ``hit_valid[3]`` into the
+                         ingress buffer's head register, 539 endpoints; hold met
+ir             fail      4.19% on VDD and 2.93% on VSS against 2.5%, in the band
+electrical     fail      ``apb_presetn`` meets logic with no buffer
+structure      fail      ``apb_paddr[1:0]`` unread and not listed; listed since
+all others     pass      equiv, rtl, crossings, lvs, grid, clocks, sdc, constrained,
+                         exceptions, power, macros, routing, bench, coverage, mutants
+=============  ========  =====================================================================
+
+Cause and fix
+-------------
+
+The slack miss came from the flow, not from the RTL. The layout tool's repair timed
+wires with crosstalk terms that sign-off does not model: in the clock-tree stage a
+flop's clock-to-output read 302 ps where its table gives 125 ps. Setup repair chased
+paths that sign-off does not see, and hold repair padded the hit inputs (whose hold
+need comes from the 5% derates on about 720 ps of clock latency against a port budget
+with a minimum of 0) with delay cells up to 142 ps, which then sat ahead of the
+ingress buffer's setup cone. The top now repairs without the crosstalk terms, hold
+repair may use the two fastest delay cells only, and a second setup repair follows
+hold repair. On the same sources the flow then reads +2.3 ps of setup and +4.2 ps of
+hold after its ECO stage (route-engine-2).
+
+The drop built on the way from each bump to M8: the bump's square on the 1.6 um M9
+strap covered no M8 crossing of its own net, so its current ran up to 16 um along M9.
+M8 straps now stand every 12.5 um and M9 straps are 10 um wide; the grid analysis
+with sign-off's resistances and powers reads 1.34% on VDD and 1.21% on VSS.
+
+Sign-off on route-engine-2
+--------------------------
+
+Run engine-slack-2 judged route-engine-2 in the groups slack, electrical, clocks and
+structure (``signoff/am_engine_slack_2.txt``). Setup at SS passes in both modes. Three
+items are still open:
+
+* ``min_period`` at SS: the tile's slow timing view gives a minimum period of 742.4 ps,
+  1.7 ps over the clock. It is the tile's worst internal path (a lookup's bank count) as
+  the layout tool's own extraction times it; sign-off of the tile itself reads +29.4 ps.
+* Hold at FF: 12 ``track_ready`` paths miss by up to 1.5 ps where the flow read +4.2 ps.
+  The ECO stage now repairs hold to a margin of 10 ps.
+* ``port_buffers``: setup repair had taken the inserted buffer on ``apb_presetn`` out
+  again. The port's net is now kept.
