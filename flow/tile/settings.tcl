@@ -65,3 +65,6 @@ set routing_adjustment 0.25
 set eco_rounds 3
 set eco_setup_margin 10
 set eco_hold_margin 10
+
+# Repair times wires without crosstalk, as sign-off does (see the constraints hook)
+set repair_crosstalk 0
