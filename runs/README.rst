@@ -40,7 +40,7 @@ route-engine-1      am_engine      placement   -80.8   -5.98    -25.7   -       
 route-engine-1      am_engine      clock tree  -289.1  -583.9   -14.9   -         -                        7,955 hold buffers
 route-engine-1      am_engine      global rt.  -388.7  -766.6   -6.0    0         -
 route-engine-1      am_engine      detail rt.  -268.8  -279.7   -3.4    -         0      58,354 cells      extracted, final flow check
-engine-signoff-1    am_engine      sign-off    -118.3  -30.5    met     -         -                        whole run
+engine-signoff-1    am_engine      sign-off    -118.3  -30.5    met     -         -                        whole run, `engine_signoff.rst`_
 tile-flow-5         am_tile        placement   +0.6    0        -32.7   -         -      66.2% util.       denser power grid, sources at 25bca59
 tile-flow-5         am_tile        clock tree  -10.0   -0.02    +0.1    -         -
 tile-flow-5         am_tile        global rt.  -57.7   -1.77    +0.9    0         -
@@ -51,9 +51,21 @@ route-engine-2      am_engine      placement   +47.1   0        -2.9    -       
 route-engine-2      am_engine      clock tree  +2.3    0        -16.1   -         -
 route-engine-2      am_engine      global rt.  -20.9   -0.76    -17.1   0 (3s)    -
 route-engine-2      am_engine      ECO         +2.3    0        +4.2    -         0      58,562 cells      extracted, final flow check
+engine-slack-2      am_engine      sign-off    +20.6   0        -1.5    -         -                        slack group; min_period -1.7 ps
+tile-flow-6         am_tile        placement   +81.4   0        -6.0    -         -      66.2% util.       no crosstalk terms, sources at 7145e93
+tile-flow-6         am_tile        clock tree  +22.6   0        +5.0    -         -
+tile-flow-6         am_tile        global rt.  +21.6   0        +7.8    0         -
+tile-flow-6         am_tile        ECO         +28.1   0        +12.4   -         0                        extracted, final flow check
+tile-final-1        am_tile        sign-off    +37.0   0        +12.1   -         -                        slack, electrical, routing, ir: pass
+route-engine-3      am_engine      placement   +43.2   0        -2.6    -         -                        sources at 7145e93, tile-flow-6
+route-engine-3      am_engine      clock tree  +2.2    0        +3.3    -         -
+route-engine-3      am_engine      global rt.  -43.4   -3.85    +5.9    0         -
+route-engine-3      am_engine      ECO         -2.2    -0.02    +14.6   -         0                        extracted, final flow check
+engine-final-1      am_engine      sign-off    +8.6    0        +14.5   -         -                        slack, electrical, structure: pass
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
 .. _tile_closure.rst: tile_closure.rst
 .. _engine_placement.rst: engine_placement.rst
 .. _tile_signoff.rst: tile_signoff.rst
+.. _engine_signoff.rst: engine_signoff.rst

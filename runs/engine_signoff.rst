@@ -5,8 +5,12 @@ Run engine-signoff-1 took layout route-engine-1 (the RTL of ``d3f8e84``, the top
 as committed at ``8c68c65``, the tile of tile-flow-4) through every group of the
 sign-off command at ``-j 4``. Its summary lines are in ``signoff/am_engine_full_1.txt``.
 The layout files in the build folder were replaced by route-engine-2 about 100 minutes
-into the run, while gatesim and drc were still running, so those two groups did not
-judge route-engine-1 alone and their results are left out here.
+into the run, while gatesim and drc were still running. The drc group passed, but on
+files that may be route-engine-2's. The gatesim group failed on the synthesized
+netlist from one random start (seed1): the tile's ``write_data_settled`` assertion
+fires at 2 ns, before the reset pipeline has reached the tile, from the power-up value
+of ``memory_write``. Every run passed on the routed netlist. The levels group failed
+because the tile's own whole run has not passed on the tile's GDS.
 
 =============  ========  =====================================================================
 Group          Result    Figure or cause
@@ -53,3 +57,15 @@ items are still open:
   The ECO stage now repairs hold to a margin of 10 ps.
 * ``port_buffers``: setup repair had taken the inserted buffer on ``apb_presetn`` out
   again. The port's net is now kept.
+
+Sign-off on route-engine-3
+--------------------------
+
+Run engine-final-1 judged route-engine-3 (sources at ``7145e93``: both levels repair
+without crosstalk terms, the ECO hold margin of 10 ps, the kept ``apb_presetn`` buffer,
+the new power grid, the tile of tile-flow-6) in the groups slack, electrical and
+structure (``signoff/am_engine_final_1.txt``). Every item passes: setup +8.6 ps at SS,
+hold +14.5 ps at FF, in both modes. Its two failing lines only asked for the pending
+rows of those items to be removed, which was done. The same tile (tile-flow-6) reads
+setup +37.0 ps and hold +12.1 ps, passes electrical, routing and ir (0.25%) in run
+tile-final-1, and is equivalent to its RTL in the team's equivalence checker.
