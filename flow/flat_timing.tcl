@@ -47,6 +47,16 @@ foreach tile $tiles {
 
 set ::clock_tree_built $propagated
 read_sdc $::env(FLAT_SDC)
+
+# The tile's own exception, in every copy: the write data pins of its 256x128 memories
+# get two cycles, as the tile's constraints and its write_data_settled assertion give them.
+set tile_write_data {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]] {
+    if {[string match u_tile*/*/wd_in* [get_full_name $pin]]} { lappend tile_write_data $pin }
+}
+if {![llength $tile_write_data]} { error "no write data pin of a tile memory found" }
+set_multicycle_path -setup 2 -to $tile_write_data
+set_multicycle_path -hold 1 -to $tile_write_data
 if {$propagated} { set_propagated_clock [all_clocks] }
 
 set stream [open $report w]
