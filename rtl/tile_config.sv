@@ -139,9 +139,25 @@ module tile_config
 
   // The memories take a write one cycle after memory_write, from their own enable
   // registers. The two-cycle constraint on the data pins holds only if the row register
-  // has not changed since the cycle before.
-  write_data_settled: assert property (@(posedge clk) disable iff (reset) $past(memory_write) |-> $stable(memory_data))
+  // has not changed since the cycle before. The check starts once the reset register
+  // has been set: before that, the registers hold their power-up values, and at the top
+  // the reset pipeline reaches the tile a few cycles after the reset pin.
+`ifndef SYNTHESIS
+  logic reset_acted;
+
+  initial begin
+    reset_acted = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  write_data_settled: assert property (@(posedge clk) disable iff (reset || !reset_acted) $past(memory_write) |-> $stable(memory_data))
     else $error("tile configuration: write data changed one cycle before a memory write");
+`endif
 
   // status registers
   logic [31:0] dropped_count;
