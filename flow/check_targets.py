@@ -3,7 +3,7 @@
 
 Limits and their sources (doc/spec.rst, and the README's targets table):
   Clocks section: the hit and track port registers lie within 30 ps of the mean
-  arrival, and registers on both sides of every tile boundary see the same mean
+  arrival at the top's own registers, from which the port budgets count, and registers on both sides of every tile boundary see the same mean
   arrival. No tolerance is given for the second rule; it is held to the same 30 ps.
   Broadcast: at most 3 cycles from the ingress register to a tile's input register,
   as built 2 for tiles 0 to 3 and 3 for tiles 4 to 7, each hop one cycle.
@@ -237,12 +237,14 @@ def check_arrival(report, directory, corner):
                      f"{label}: {name} mean arrival {offset:+.1f} ps from the top's (within {TILE_MEAN_OFFSET_PS:.0f})",
                      key="flat_clock_arrival")
 
+    # The port budgets count from the mean of the top's own registers, as the top is
+    # signed off with the tiles as blocks, so the port registers are held to that mean.
     report.check(bool(ports), f"{label}: hit and track port registers found")
     if ports:
-        worst = max(ports, key=lambda name: abs(arrivals[name] - mean))
-        offset = arrivals[worst] - mean
+        worst = max(ports, key=lambda name: abs(arrivals[name] - top_mean))
+        offset = arrivals[worst] - top_mean
         report.check(abs(offset) <= PORT_OFFSET_PS,
-                     f"{label}: port registers within {PORT_OFFSET_PS:.0f} ps of the mean "
+                     f"{label}: port registers within {PORT_OFFSET_PS:.0f} ps of the top's mean "
                      f"(worst {worst} {offset:+.1f} ps, {len(ports)} registers)", key="flat_clock_arrival")
 
     boundary = {}

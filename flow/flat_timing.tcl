@@ -45,8 +45,21 @@ foreach tile $tiles {
     read_spef -path $tile $::env(TILE_SPEF)
 }
 
+# The top is signed off with the tiles as blocks, so its port budgets count from the
+# mean arrival at its own registers. The tiles' clock inputs are cut while the
+# constraints pick their reference registers, and joined again before any timing.
+set tile_clock_inputs {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects [get_nets $tile/clk]] {
+        set name [get_full_name $pin]
+        if {[string match $tile/*/* $name] && [get_property $pin direction] eq "input"} { lappend tile_clock_inputs $pin }
+    }
+}
+if {[llength $tile_clock_inputs] < [llength $tiles]} { error "found [llength $tile_clock_inputs] clock inputs in [llength $tiles] tiles" }
+set_disable_timing $tile_clock_inputs
 set ::clock_tree_built $propagated
 read_sdc $::env(FLAT_SDC)
+unset_disable_timing $tile_clock_inputs
 
 # The tile's own exception, in every copy: the write data pins of its 256x128 memories
 # get two cycles, as the tile's constraints and its write_data_settled assertion give them.
@@ -67,6 +80,7 @@ puts $stream "engine parasitics: $::env(ENGINE_SPEF) ($::env(FLAT_PARASITICS_NOT
 puts $stream "tile netlist: $::env(TILE_NETLIST)"
 puts $stream "tile parasitics: $::env(TILE_SPEF), read under [join $tiles {, }]"
 puts $stream "clocks: [expr {$propagated ? {propagated through both levels' trees} : {ideal (the engine has no clock tree yet)}}]"
+puts $stream "tile clock inputs cut while the constraints were read: [join [lmap pin $tile_clock_inputs { get_full_name $pin }] {, }]"
 close $stream
 
 report_parasitic_annotation >> $report
