@@ -62,6 +62,10 @@ route-engine-3      am_engine      clock tree  +2.2    0        +3.3    -       
 route-engine-3      am_engine      global rt.  -43.4   -3.85    +5.9    0         -
 route-engine-3      am_engine      ECO         -2.2    -0.02    +14.6   -         0                        extracted, final flow check
 engine-final-1      am_engine      sign-off    +8.6    0        +14.5   -         -                        slack, electrical, structure: pass
+tile-signoff-3      am_tile        sign-off    +37.0   0        +12.1   -         0                        whole run at bc0b96f: SIGNOFF PASS,
+                                                                                                           `tile_signoff.rst`_
+flat-3              both levels    flat        +1.6    0        +12.4   -         -                        route-engine-3 with tile-flow-6,
+                                                                                                           budgets from the top's registers
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -58,3 +58,27 @@ The tile's flow check reads hold -11.5 ps at the fast corner where sign-off read
 +4.0 ps, and setup +10.1 ps where sign-off reads +45.2 ps, so the flow's own figures
 are the more pessimistic ones. The hold margin left for flat timing at the top is
 smaller than the 4 to 6 ps that flat timing is known to take from a block's hold.
+
+Third whole sign-off
+--------------------
+
+Run tile-signoff-3 took the tile of tile-flow-6, built again from the sources at
+``bc0b96f`` (the same netlist and layout figures as tile-flow-6), through every group
+with ``--record`` in 35 minutes at ``-j 4``. It ended in SIGNOFF PASS, with 28 groups
+passed and antenna, levels, rebuilt, frozen, faults and record not applicable. Its
+figures are in ``runs/signoff.csv`` and its summary lines in
+``signoff/am_tile_full_3.txt``.
+
+==========  ====================================================================
+Group       Figure
+==========  ====================================================================
+slack       setup +37.0 ps (SS), hold +12.1 ps (FF), both modes
+power       108.4 mW at the typical corner, from the workload's activity
+ir          within 0.5% on both rails (the tile-ir-2 grid)
+gatesim     16 runs on the synthesized and the routed netlist
+mutants     pass, with five survivors listed in the excerpt; they get better tests
+==========  ====================================================================
+
+The structure and ir misses of tile-signoff-2 were mended by the lane parity entries
+under ``[[allow]]`` and the denser grid of tile-flow-5. The top's check of the levels
+reads this run.
