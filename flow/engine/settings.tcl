@@ -35,15 +35,18 @@ set scan_enable_cycles 13
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Clock buffers in SLVT, as in the tile. With RVT buffers the top's tree slowed down
+# more from the fast to the slow corner than the tiles' trees, and a tree balanced at
+# the slow corner clocked the tiles' registers 34 to 41 ps late at the fast one.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 30
 # the hit and track port registers must lie within this of the mean arrival (ps)
 set port_register_skew 30
 # Each memory clock buffer hangs two levels above the leaves, so the memories are
 # clocked about 40 ps ahead of the flops. That covers most of the 50 ps hold of their
 # inputs, which at one level took a thousand write data pins two to six hold buffers each.
-set memory_clock_buffer BUFx12_ASAP7_75t_R
+set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set memory_clock_levels {fakeram_256x128 2 fakeram_256x64 2}
 set rst_buffer BUFx12f_ASAP7_75t_SL
 set tap_cell TAPCELL_ASAP7_75t_R
