@@ -68,6 +68,14 @@ engine-ir-3         am_engine      sign-off    -       -        -       -       
                                                                                                            1.27% VSS (limit 2.5%)
 flat-3              both levels    flat        +1.6    0        +12.4   -         -                        route-engine-3 with tile-flow-6,
                                                                                                            budgets from the top's registers
+route-engine-4      am_engine      placement   +43.2   0        -2.6    -         -                        top's clock tree in SLVT buffers,
+                                                                                                           sources at 6cf6fda, tile-flow-6
+route-engine-4      am_engine      clock tree  +13.4   0        +7.2    -         -                        insertion 495 ps (SS), was 694
+route-engine-4      am_engine      global rt.  +12.3   0        +7.1    0         -
+route-engine-4      am_engine      ECO         +20.4   0        +13.9   -         0                        extracted, final flow check
+engine-slack-4      am_engine      sign-off    +33.3   0        +13.7   -         -                        slack, electrical: pass
+flat-4              both levels    flat        +29.9   0        +12.4   -         -                        route-engine-4; tiles within 30 ps
+                                                                                                           at both corners, ``flat_timing.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
