@@ -43,7 +43,9 @@
       "+test=similar",
       "+test=clear",
       "+test=reset",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=chains",
+      "+test=roads"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1113,6 +1113,142 @@ def gen_tile_similar():
     tile_case("similar", memories, lanes_from_events(events))
 
 
+def gen_tile_chains():
+    rng = random.Random(53)
+    # Each cluster fills four linked rows on every layer with one bin of each tag: the
+    # tag-0 superstrip finds its IDs in the home row and the tag-3 one in the fourth.
+    clusters = 6
+    rows_taken = [set() for _ in range(am.LAYERS)]
+    groups = []
+    patterns = []
+    for _cluster in range(clusters):
+        homes = []
+        for layer in range(am.LAYERS):
+            while True:
+                home = rng.randrange(256)
+                rows = {(home + offset) % 256 for offset in range(4)}
+                if not rows & rows_taken[layer]:
+                    rows_taken[layer] |= rows
+                    homes.append(home)
+                    break
+        for tag in range(4):
+            superstrips = [tag << 8 | (homes[layer] ^ tag * 0x55) for layer in range(am.LAYERS)]
+            groups.append((tag, superstrips))
+            for member in range(am.ROW_ENTRIES):
+                patterns.append((superstrips, member))
+    memories = am.load_bank(patterns)
+    tile = am.Tile()
+    tile.load(memories)
+
+    quiet = [[] for _ in range(am.LAYERS)]
+    for layer in range(am.LAYERS):
+        while len(quiet[layer]) < 16:
+            ss = rng.randrange(1024)
+            if not tile.lookup(layer, ss) and ss not in quiet[layer]:
+                quiet[layer].append(ss)
+
+    # Mostly groups of the last row, so that every lookup follows three links before
+    # its IDs. Each group misses one layer, so every road needs all five lookups whole.
+    weights = [1, 2, 2, 6]
+    events = []
+    while len(events) < 48:
+        chosen = []
+        size = rng.randrange(1, 7)
+        while len(chosen) < size:
+            group = rng.randrange(len(groups))
+            if group not in chosen and rng.randrange(6) < weights[groups[group][0]]:
+                chosen.append(group)
+        layers = [[] for _ in range(am.LAYERS)]
+        for group in chosen:
+            missing = rng.randrange(am.LAYERS)
+            for layer in range(am.LAYERS):
+                if layer != missing:
+                    layers[layer].append(groups[group][1][layer])
+        for layer in range(am.LAYERS):
+            layers[layer] += rng.sample(quiet[layer], rng.randrange(3))
+            rng.shuffle(layers[layer])
+        lanes = [[{"ss": ss, "empty": 0, "last": 0} for ss in words] for words in layers]
+        result = tile.process_event(lanes, 0)
+        per_bank = [sum(1 for road in result.roads if road.pattern % 4 == bank) for bank in range(4)]
+        if max(per_bank) <= am.ROAD_QUEUE and not result.dropped:
+            events.append(layers)
+    tile_case("chains", memories, lanes_from_events(events))
+    write_note(CASES / "tile_chains", "tile_chains",
+               """
+Six clusters fill four linked rows on every layer, one row for each tag, so a superstrip
+of tag 3 follows three links before it finds its nine IDs. Most events send groups of
+tag 3, and every group misses one layer, so each of its roads needs the whole chain on
+the other five.
+
+The chains run reads random rows of all ten memories while the events run. A read of a
+bin table that meets a lookup in the middle of a chain must not change what the lookup
+finds, and every read must return the configured row.
+""")
+
+
+def gen_tile_roads():
+    rng = random.Random(59)
+    # Two sets of 36 patterns, one sharing a chain of four rows on layer 4 and the other
+    # on layer 5, with their own superstrips on every other layer.
+    rows_taken = [set() for _ in range(am.LAYERS)]
+    chains = {}
+    for layer in (4, 5):
+        while True:
+            ss = rng.randrange(1024)
+            rows = {(am.home_row(ss) + offset) % 256 for offset in range(4)}
+            if not rows & rows_taken[layer]:
+                rows_taken[layer] |= rows
+                chains[layer] = ss
+                break
+    patterns = []
+    for layer in (4, 5):
+        for _member in range(36):
+            superstrips = [chains[layer] if number == layer else free_superstrip(rng, rows_taken[number])
+                           for number in range(am.LAYERS)]
+            patterns.append((superstrips, rng.randrange(16)))
+    memories = am.load_bank(patterns)
+    assert memories.ids == list(range(len(patterns)))
+    tile = am.Tile()
+    tile.load(memories)
+
+    quiet = [[] for _ in range(am.LAYERS)]
+    for layer in (4, 5):
+        while len(quiet[layer]) < 40:
+            ss = rng.randrange(1024)
+            if not tile.lookup(layer, ss) and ss not in quiet[layer]:
+                quiet[layer].append(ss)
+
+    # Each event readies eight patterns of one bank in each set on layers 0 to 3, and
+    # then the two chains complete all sixteen within a few cycles. Four events in a row
+    # use one bank.
+    events = []
+    for number in range(32):
+        bank = number // 4 % am.BANKS
+        layers = [[] for _ in range(am.LAYERS)]
+        for first in (0, 36):
+            for pattern in rng.sample(range(first + bank, first + 36, am.BANKS), 8):
+                for layer in range(4):
+                    layers[layer].append(patterns[pattern][0][layer])
+        for layer in range(4):
+            rng.shuffle(layers[layer])
+        for layer in (4, 5):
+            layers[layer] = rng.sample(quiet[layer], rng.randrange(4, 28)) + [chains[layer]]
+        events.append(layers)
+    tile_case("roads", memories, lanes_from_events(events))
+    write_note(CASES / "tile_roads", "tile_roads",
+               """
+Two sets of 36 patterns share a chain of four rows, one on layer 4 and one on layer 5,
+and have superstrips of their own on every other layer. Each event sends the layer 0
+to 3 superstrips of eight patterns of one bank from each set and then the two chain
+superstrips, which complete all sixteen roads in a short burst.
+
+The roads run plays the case eight times, with the port ready in about one cycle of
+six (the fitter's pace) and in three of four by turns. The bank's road queue then
+passes through every depth while roads still fire into it and leave it in the same
+cycles.
+""")
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     gen_engine_nominal()
@@ -1128,6 +1264,8 @@ def main():
     gen_tile_forward()
     gen_tile_queue()
     gen_tile_similar()
+    gen_tile_chains()
+    gen_tile_roads()
     for item in SUMMARY:
         fields = " ".join("%s=%s" % (key, value) for key, value in item.items() if key != "case")
         print("%-18s %s" % (item["case"], fields))

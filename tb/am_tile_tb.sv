@@ -157,8 +157,9 @@ module am_tile_tb;
   int          event_first [0:MAX_EVENTS-1];
   int          event_end [0:MAX_EVENTS-1];
 
-  // Bin tables rebuilt from the configuration, for the number of IDs each word implies.
-  logic [127:0] bin_rows [0:LAYERS*256-1];
+  // The ten memories rebuilt from the configuration: the bin tables give the number of
+  // IDs each word implies, and every row is the expected data of a read.
+  logic [127:0] memory_rows [0:10*256-1];
 
   function automatic logic [13:0] case_lane_word(input int layer, input int index);
     case (layer)
@@ -255,17 +256,17 @@ module am_tile_tb;
       fail($sformatf("roads.hex closes %0d events, meta.hex expects %0d", index, case_events));
     end
 
-    // bin tables, with the tile's staging rule
-    foreach (bin_rows[i]) begin
-      bin_rows[i] = '0;
+    // memory rows, with the tile's staging rule
+    foreach (memory_rows[i]) begin
+      memory_rows[i] = '0;
     end
     staging = '0;
     for (int command = 0; command < config_commands; command++) begin
       address = config_lines[2 * command][13:0];
       if (address[1:0] != 2'd3) begin
         staging[32 * address[1:0] +: 32] = config_lines[2 * command + 1];
-      end else if (address[13:10] <= 4'd5) begin
-        bin_rows[int'(address[13:10]) * 256 + int'(address[9:2])] = {config_lines[2 * command + 1], staging};
+      end else if (address[13:10] <= 4'd9) begin
+        memory_rows[int'(address[13:10]) * 256 + int'(address[9:2])] = {config_lines[2 * command + 1], staging};
       end
     end
     $display("case %s: %0d configuration commands, %0d lane words on layer 0, %0d road words, %0d events",
@@ -287,7 +288,7 @@ module am_tile_tb;
     row = superstrip[7:0] ^ {tag, tag, tag, tag};
     ids = 0;
     for (int hop = 0; hop < 256; hop++) begin
-      entries = bin_rows[layer * 256 + int'(row)];
+      entries = memory_rows[layer * 256 + int'(row)];
       used = int'(entries[127:124]);
       if (used > 9) begin
         used = 9;
@@ -545,7 +546,8 @@ module am_tile_tb;
     end
     for (int j = 0; j < count; j++) begin
       if (!used[j]) begin
-        fail($sformatf("event %0d missing road %s", stream_event, road_text(expected_roads[first + j][82:0])));
+        expected = expected_roads[first + j];
+        fail($sformatf("event %0d missing road %s", stream_event, road_text({expected[83:65], expected[63:0]})));
       end
     end
   endtask
@@ -609,6 +611,9 @@ module am_tile_tb;
           ready_hold <= int'(road_random[4:0]);
         end
       end
+      // stretches of 1,024 cycles at about one cycle of six, the fitter's pace, and at
+      // three of four
+      4: road_ready <= cycle % 2048 < 1024 ? road_random[9:2] % 8'd6 == 8'd0 : road_random[1:0] != 2'd0;
       default: road_ready <= 1'b1;
     endcase
   end
@@ -776,6 +781,34 @@ module am_tile_tb;
     end
   endtask
 
+  // Reads of random rows while the events run. The engine can send them once its enable
+  // is cleared, while accepted events are still in the tiles.
+  logic [31:0] read_random = 32'h6A09_E667;
+
+  task automatic read_while_running(input int limit);
+    logic [3:0] memory;
+    logic [7:0] row;
+    logic [1:0] word;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int reads;
+    reads = 0;
+    while (expected_event < stream_events() && reads < limit) begin
+      read_random = xorshift(read_random);
+      memory = 4'(read_random[7:0] % 8'd10);
+      row = read_random[15:8];
+      word = read_random[17:16];
+      repeat (int'(read_random[19:18])) @(posedge clk);
+      cfg_read({memory, row, word}, data);
+      expected = memory_rows[int'(memory) * 256 + int'(row)][32 * word +: 32];
+      if (data !== expected) begin
+        fail($sformatf("read of memory %0d row %0d word %0d while events run gives %h, expected %h", memory, row,
+                       word, data, expected));
+      end
+      reads++;
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
@@ -881,6 +914,8 @@ module am_tile_tb;
       "forward": case_name = "tile_forward";
       "queue": case_name = "tile_queue";
       "similar": case_name = "tile_similar";
+      "chains": case_name = "tile_chains";
+      "roads": case_name = "tile_roads";
       "wrap": case_name = "tile_basic";
       default: begin
         fail({"unknown test ", test_name});
@@ -937,6 +972,30 @@ module am_tile_tb;
         wait_done();
         check_status(repeats * meta[9]);
         report_bitmap_updates(stream_events());
+      end
+
+      "chains": begin
+        ready_mode = 1;
+        send_percent = 75;
+        lanes_on = 1'b1;
+        read_while_running(4000);
+        wait_done();
+        check_status(meta[9]);
+      end
+
+      "roads": begin
+        // the case eight times over, the port slow and fast by turns
+        repeats = 8;
+        void'($value$plusargs("repeats=%d", repeats));
+        if (case_events % 2 != 0 || repeats < 1 || repeats * case_events > MAX_EVENTS) begin
+          fail("the roads case cannot be repeated with its parities");
+          finish_run();
+        end
+        case_passes = repeats;
+        ready_mode = 4;
+        lanes_on = 1'b1;
+        wait_done();
+        check_status(repeats * meta[9]);
       end
 
       "clear": begin
