@@ -64,8 +64,9 @@ route-engine-3      am_engine      ECO         -2.2    -0.02    +14.6   -       
 engine-final-1      am_engine      sign-off    +8.6    0        +14.5   -         -                        slack, electrical, structure: pass
 tile-signoff-3      am_tile        sign-off    +37.0   0        +12.1   -         0                        whole run at bc0b96f: SIGNOFF PASS,
                                                                                                            `tile_signoff.rst`_
-engine-ir-3         am_engine      sign-off    -       -        -       -         -                        ir group on the new grid: 1.25% VDD,
-                                                                                                           1.27% VSS (limit 2.5%)
+engine-ir-3         am_engine      sign-off    -       -        -       -         -                        ir group on the new grid without the
+                                                                                                           tiles' power (their run had not ended):
+                                                                                                           1.25% VDD, 1.27% VSS; not valid
 flat-3              both levels    flat        +1.6    0        +12.4   -         -                        route-engine-3 with tile-flow-6,
                                                                                                            budgets from the top's registers
 route-engine-4      am_engine      placement   +43.2   0        -2.6    -         -                        top's clock tree in SLVT buffers,
