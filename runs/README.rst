@@ -77,6 +77,10 @@ route-engine-4      am_engine      ECO         +20.4   0        +13.9   -       
 engine-slack-4      am_engine      sign-off    +33.3   0        +13.7   -         -                        slack, electrical: pass
 flat-4              both levels    flat        +29.9   0        +12.4   -         -                        route-engine-4; tiles within 30 ps
                                                                                                            at both corners, ``flat_timing.txt``
+engine-signoff-2    am_engine      sign-off    +33.3   0        +13.7   -         fail                     whole run on route-engine-4: ir 2.93%,
+                                                                                                           drc M9.W.5 and M4.W.3, `engine_signoff.rst`_
+engine-ir-5         am_engine      sign-off    +19.6   0        +14.2   -         -                        trial grid (M8 every 6.25 um, 14 um M9,
+                                                                                                           bump row at 725 um): ir 1.75%/2.08%
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

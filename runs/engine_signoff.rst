@@ -69,3 +69,33 @@ hold +14.5 ps at FF, in both modes. Its two failing lines only asked for the pen
 rows of those items to be removed, which was done. The same tile (tile-flow-6) reads
 setup +37.0 ps and hold +12.1 ps, passes electrical, routing and ir (0.25%) in run
 tile-final-1, and is equivalent to its RTL in the team's equivalence checker.
+
+Second whole sign-off
+---------------------
+
+Run engine-signoff-2 took route-engine-4 (sources at ``6cf6fda``, the tile of
+tile-signoff-3) through every group with ``--record`` in 2 hours 28 minutes at ``-j 5``
+(``signoff/am_engine_full_2.txt``). 27 groups pass, among them slack (setup +33.3 ps,
+hold +13.7 ps), gatesim (the tile assertion now waits for the tile's reset), mutants,
+levels (tile-signoff-3 on the same GDS) and power (968 mW at the typical corner, the
+tiles with their own runs' power). Two groups fail.
+
+==========  ===================================================================
+Group       Cause
+==========  ===================================================================
+ir          2.70% on VDD and 2.93% on VSS against 2.5%. The worst points lie at
+            the side edges, 37.5 to 38.5 um past a rail's last bump column, where
+            the current runs along M8 alone, and at the top edge, 59 um past the
+            last bump row.
+drc         M9.W.5 (18 markers): the deck allows M9 at most 2 um wide, which the
+            technology LEF does not state, and the straps are 10 um. M4.W.3 (2,145
+            markers): the M2-to-M5 via stacks at the ends of the core's M5 straps
+            along the tiles' edges carry an M4 enclosure two cuts tall (0.096 um),
+            an even multiple of M4's minimum width.
+==========  ===================================================================
+
+A trial of the grid with M8 straps every 6.25 um, 14 um M9 straps and a bump row at
+y 725 um (the 50 um grid has room for it) read 1.75% on VDD and 2.08% on VSS in the ir
+group, with setup +19.6 ps and hold +14.2 ps, but its M9 is wider still. The earlier
+figure of 1.25% (engine-ir-3) was taken before the tile's run had written its power,
+so the tiles drew no current there.
