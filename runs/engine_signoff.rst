@@ -89,9 +89,11 @@ ir          2.70% on VDD and 2.93% on VSS against 2.5%. The worst points lie at
             last bump row.
 drc         M9.W.5 (18 markers): the deck allows M9 at most 2 um wide, which the
             technology LEF does not state, and the straps are 10 um. M4.W.3 (2,145
-            markers): the M2-to-M5 via stacks at the ends of the core's M5 straps
-            along the tiles' edges carry an M4 enclosure two cuts tall (0.096 um),
-            an even multiple of M4's minimum width.
+            markers): the tiles' M4-to-M5 power vias on the bitmap register files
+            have M4 enclosures of 0.216 x 0.096 um. The register file is a black
+            box without layout, so in the tile's GDS these stand alone, and 0.096
+            um is an even multiple of M4's minimum width. The tile's own run puts
+            the register file's LEF pins under them and passes.
 ==========  ===================================================================
 
 A trial of the grid with M8 straps every 6.25 um, 14 um M9 straps and a bump row at
