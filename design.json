@@ -78,7 +78,8 @@
       "+test=late",
       "+test=burst",
       "+test=tags",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=refire"
     ]
   },
   "spec": "doc/spec.rst",

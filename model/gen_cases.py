@@ -790,6 +790,30 @@ def gen_engine_tags():
     assert engine.counters["TAG_ERRORS"] > 0
 
 
+# engine_refire
+
+def gen_engine_refire():
+    """One event on four patterns in every tile, of which only pattern 3 (bank 3) is
+    hit, on layers 0 to 4. Layer k sends k words of empty bins ahead of its pattern
+    word, so the five updates of the road lie far enough apart that each reads the
+    word its predecessor wrote, and the last update of the bank fires the road."""
+    rng = random.Random(43)
+    rows_taken = [set() for _ in range(am.LAYERS)]
+    patterns = [(line_superstrips(rng, rows_taken), 0) for _ in range(4)]
+    memories = am.load_bank(patterns)
+    writes = apb_tile_writes(memory_rows(memories))
+
+    superstrips = patterns[3][0]
+    fines = track_hits(rng)
+    hits = []
+    for layer in range(am.LAYERS - 1):
+        words = [(free_superstrip(rng, rows_taken[layer]), rng.randrange(64)) for _ in range(layer)]
+        hits.append(words + [(superstrips[layer], fines[layer])])
+    hits.append([])
+    engine, events = engine_case("refire", writes, event_streams([(4000, hits)]), threshold=0xFFFF)
+    assert engine.counters["TRACKS"] > 0
+
+
 # engine_threshold
 
 def gen_engine_threshold():
@@ -1259,6 +1283,7 @@ def main():
     gen_engine_tags()
     gen_engine_threshold()
     gen_engine_roads()
+    gen_engine_refire()
     gen_tile_basic()
     gen_tile_stress()
     gen_tile_forward()

@@ -1063,6 +1063,18 @@ module am_engine_tb;
     apply_register_config(1'b1);
   endtask
 
+  // rst_n alone for its minimum length with the engine idle and every event checked
+  task automatic core_reset_idle();
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    repeat (reset_cycles) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    tracks_since_reset = 0;
+    events_since_reset = 0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -1491,6 +1503,7 @@ module am_engine_tb;
       "burst": case_name = "engine_burst";
       "tags": case_name = "engine_tags";
       "threshold": case_name = "engine_threshold";
+      "refire": case_name = "engine_refire";
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -1624,6 +1637,21 @@ module am_engine_tb;
         apply_register_config();
         wait_done();
         check_counters(1'b0);
+      end
+
+      "refire": begin
+        // The event's last bitmap update fires a road and leaves its word in the read
+        // registers of the banks, so the pipeline must not take it up again after the
+        // core reset that follows. The same event must then give the same tracks.
+        ready_mode = 0;
+        start_case();
+        wait_done();
+        check_counters(1'b0);
+        core_reset_idle();
+        start_second_pass();
+        apply_register_config();
+        wait_done();
+        check_counters(1'b1);
       end
 
       default: ;
