@@ -81,6 +81,8 @@ engine-signoff-2    am_engine      sign-off    +33.3   0        +13.7   -       
                                                                                                            drc M9.W.5 and M4.W.3, `engine_signoff.rst`_
 engine-ir-5         am_engine      sign-off    +19.6   0        +14.2   -         -                        trial grid (M8 every 6.25 um, 14 um M9,
                                                                                                            bump row at 725 um): ir 1.75%/2.08%
+engine-ir-6         am_engine      sign-off    +35.8   0        +13.8   -         -                        trial grid with M9 as five 2 um straps a
+                                                                                                           column: ir 2.51%/3.27%, not taken
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -96,8 +96,21 @@ drc         M9.W.5 (18 markers): the deck allows M9 at most 2 um wide, which the
             the register file's LEF pins under them and passes.
 ==========  ===================================================================
 
-A trial of the grid with M8 straps every 6.25 um, 14 um M9 straps and a bump row at
-y 725 um (the 50 um grid has room for it) read 1.75% on VDD and 2.08% on VSS in the ir
-group, with setup +19.6 ps and hold +14.2 ps, but its M9 is wider still. The earlier
-figure of 1.25% (engine-ir-3) was taken before the tile's run had written its power,
-so the tiles drew no current there.
+Two trial grids were judged by the ir and slack groups on their own layouts built
+from the same sources (runs engine-ir-5 and engine-ir-6). Both add the bump row at
+y 725 um, which the 50 um grid has room for, and M8 straps every 6.25 um.
+
+============================================  ==========  ==========  ================
+M9 under each bump column                     VDD drop    VSS drop    setup, hold (ps)
+============================================  ==========  ==========  ================
+one 10 um strap (route-engine-4)              2.70%       2.93%       +33.3, +13.7
+one 14 um strap (engine-ir-5)                 1.75%       2.08%       +19.6, +14.2
+five 2 um straps, 1 um apart (engine-ir-6)    2.51%       3.27%       +35.8, +13.8
+============================================  ==========  ==========  ================
+
+The 14 um strap meets the drop but breaks M9.W.5 as the 10 um one does. Five straps
+within the deck's width limit carry less than the solid strap and drop more than
+route-engine-4 does, so neither trial was taken into the flow. The next step is to
+find where the drop of engine-ir-6 builds up (the M8 to M9 vias of narrow straps are
+the first suspect) before another trial. The figure of 1.25% in engine-ir-3 was taken
+before the tile's run had written its power, so the tiles drew no current there.
