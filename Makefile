@@ -49,7 +49,10 @@ $(TILE_DIR)/floorplan.inputs: $(TILE_NETLIST) FORCE
 	$(call content_stamp,$(TILE_NETLIST) $(TILE_COMMON) flow/tile/floorplan.tcl flow/tile/pdn.tcl,$(TILE_STAMP_WORDS))
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	$(call run_stage,flow/tile/floorplan.tcl,$(TILE_DIR)/logs/2_floorplan.log,$(TILE_STAGE_ENV))
-$(TILE_DIR)/am_tile.lef: $(TILE_DIR)/2_floorplan.odb ;
+$(TILE_DIR)/am_tile.abstract.lef: $(TILE_DIR)/2_floorplan.odb ;
+# The tile's LEF: the abstract, with each M6 supply strap given as pieces (see the script)
+$(TILE_DIR)/am_tile.lef: $(TILE_DIR)/am_tile.abstract.lef flow/tile/supply_pieces.py
+	python3 flow/tile/supply_pieces.py $< $@
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 
 $(TILE_DIR)/place.inputs: $(TILE_DIR)/2_floorplan.odb FORCE

@@ -171,4 +171,5 @@ puts $report [format "utilization_pct %.2f\ncell_area_um2 %.1f\ncore_area_um2 %.
 close $report
 
 save_stage 2_floorplan
-write_abstract_lef -bloat_occupied_layers $results/$design.lef
+# The layout tool's abstract; the tile's LEF is made from it by flow/tile/supply_pieces.py
+write_abstract_lef -bloat_occupied_layers $results/$design.abstract.lef
