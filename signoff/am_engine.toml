@@ -85,8 +85,9 @@ from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "the resets stay released during scan shift"
 
-# Bumps on M9: each rail has a bump every 50 um in x and y, centred on its M9
-# straps (VSS from x 12.5, VDD from x 37.5, both at a pitch of 50 um).
+# Bumps on M9: each rail has a bump every 50 um in x and y, on the middle one of its
+# five M9 straps (VSS from x 12.5, VDD from x 37.5, both at a pitch of 50 um), in 15
+# rows from y 25 to y 725 um.
 [power]
 sources.VDD = [
     ["M9", 37.5, 25.0], ["M9", 87.5, 25.0], ["M9", 137.5, 25.0], ["M9", 187.5, 25.0], ["M9", 237.5, 25.0], ["M9", 287.5, 25.0], ["M9", 337.5, 25.0], ["M9", 387.5, 25.0], ["M9", 437.5, 25.0],
@@ -103,6 +104,7 @@ sources.VDD = [
     ["M9", 37.5, 575.0], ["M9", 87.5, 575.0], ["M9", 137.5, 575.0], ["M9", 187.5, 575.0], ["M9", 237.5, 575.0], ["M9", 287.5, 575.0], ["M9", 337.5, 575.0], ["M9", 387.5, 575.0], ["M9", 437.5, 575.0],
     ["M9", 37.5, 625.0], ["M9", 87.5, 625.0], ["M9", 137.5, 625.0], ["M9", 187.5, 625.0], ["M9", 237.5, 625.0], ["M9", 287.5, 625.0], ["M9", 337.5, 625.0], ["M9", 387.5, 625.0], ["M9", 437.5, 625.0],
     ["M9", 37.5, 675.0], ["M9", 87.5, 675.0], ["M9", 137.5, 675.0], ["M9", 187.5, 675.0], ["M9", 237.5, 675.0], ["M9", 287.5, 675.0], ["M9", 337.5, 675.0], ["M9", 387.5, 675.0], ["M9", 437.5, 675.0],
+    ["M9", 37.5, 725.0], ["M9", 87.5, 725.0], ["M9", 137.5, 725.0], ["M9", 187.5, 725.0], ["M9", 237.5, 725.0], ["M9", 287.5, 725.0], ["M9", 337.5, 725.0], ["M9", 387.5, 725.0], ["M9", 437.5, 725.0],
 ]
 sources.VSS = [
     ["M9", 12.5, 25.0], ["M9", 62.5, 25.0], ["M9", 112.5, 25.0], ["M9", 162.5, 25.0], ["M9", 212.5, 25.0], ["M9", 262.5, 25.0], ["M9", 312.5, 25.0], ["M9", 362.5, 25.0], ["M9", 412.5, 25.0],
@@ -119,4 +121,5 @@ sources.VSS = [
     ["M9", 12.5, 575.0], ["M9", 62.5, 575.0], ["M9", 112.5, 575.0], ["M9", 162.5, 575.0], ["M9", 212.5, 575.0], ["M9", 262.5, 575.0], ["M9", 312.5, 575.0], ["M9", 362.5, 575.0], ["M9", 412.5, 575.0],
     ["M9", 12.5, 625.0], ["M9", 62.5, 625.0], ["M9", 112.5, 625.0], ["M9", 162.5, 625.0], ["M9", 212.5, 625.0], ["M9", 262.5, 625.0], ["M9", 312.5, 625.0], ["M9", 362.5, 625.0], ["M9", 412.5, 625.0],
     ["M9", 12.5, 675.0], ["M9", 62.5, 675.0], ["M9", 112.5, 675.0], ["M9", 162.5, 675.0], ["M9", 212.5, 675.0], ["M9", 262.5, 675.0], ["M9", 312.5, 675.0], ["M9", 362.5, 675.0], ["M9", 412.5, 675.0],
+    ["M9", 12.5, 725.0], ["M9", 62.5, 725.0], ["M9", 112.5, 725.0], ["M9", 162.5, 725.0], ["M9", 212.5, 725.0], ["M9", 262.5, 725.0], ["M9", 312.5, 725.0], ["M9", 362.5, 725.0], ["M9", 412.5, 725.0],
 ]

@@ -16,12 +16,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-# M8 and M9 have 0.4 ohm a square in sign-off, so a bump has to sit on an M8
-# crossing of its own rail. Each rail has an M8 strap every 12.5 um, with VDD
-# 3.1 um below and VSS 3.1 um above every bump row (y 25 + 50k), and the 10 um M9
-# straps under the bump columns cover both.
-add_pdn_stripe -grid core -layer M8 -width 1.8 -pitch 12.5 -offset 3.125
-add_pdn_stripe -grid core -layer M9 -width 10.0 -pitch 50.0 -offset 12.5
+# M8 and M9 have 0.4 ohm a square in sign-off, and the deck allows M9 at most 2 um
+# wide. Each rail has an M8 strap every 6.25 um (VDD from y 3.125, VSS from y 6.25)
+# and, under each bump column, three 2 um M9 straps 6 um apart (VSS columns from x 12.5,
+# VDD columns from x 37.5, both at a pitch of 50 um); each bump sits on the middle one.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -pitch 6.25 -offset 3.125
+foreach shift {-6.0 0.0 6.0} {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset [expr {12.5 + $shift}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
