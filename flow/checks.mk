@@ -137,3 +137,23 @@ latency-netlist-fails: $(CELL_LIBRARIES)
 	@grep -q 'to tile 7 in 3 cycles, over the limit' $(LATENCY_DIR)/sim_fails.log || \
 	  { tail -5 $(LATENCY_DIR)/sim_fails.log; echo "the bench failed without naming tile 7's broadcast"; exit 1; }
 	@echo "the latency bench failed the two-cycle limit as it should"
+
+# Where the top's M4.W.3 markers lie: each on a supply pin of a register file, the black
+# box inside the tile (see flow/check_abstract_markers.py). Run after a whole sign-off of
+# the engine, on its marker list.
+ABSTRACT_VIOLATIONS ?= $(BUILD)/signoff/am_engine/drc/violations.txt
+ABSTRACT_ARGS = --engine-def $(ENGINE_DIR)/$(ENGINE_LAST_STAGE).def --tile-def $(TILE_DIR)/$(TILE_LAST_STAGE).def \
+  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --macro fakeregfile_64x64 --block am_tile --rule M4.W.3
+.PHONY: abstract-markers abstract-markers-fails
+abstract-markers:
+	$(call need_files,$(ABSTRACT_VIOLATIONS) $(ENGINE_DIR)/$(ENGINE_LAST_STAGE).def $(TILE_DIR)/$(TILE_LAST_STAGE).def)
+	python3 flow/check_abstract_markers.py --violations $(ABSTRACT_VIOLATIONS) $(ABSTRACT_ARGS)
+
+abstract-markers-fails:
+	$(call need_files,$(ENGINE_DIR)/$(ENGINE_LAST_STAGE).def $(TILE_DIR)/$(TILE_LAST_STAGE).def)
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@if python3 flow/check_abstract_markers.py --violations tests/cases/abstract_markers_bad.txt $(ABSTRACT_ARGS) \
+	  > $(CHECKS_BUILD)/bad/abstract_markers.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/bad/abstract_markers.log; echo "check_abstract_markers.py passed a marker off the pins"; exit 1; fi
+	@grep -E 'off the pins' $(CHECKS_BUILD)/bad/abstract_markers.log
+	@echo "check_abstract_markers.py failed the bad marker list as it should"
