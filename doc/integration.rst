@@ -38,8 +38,16 @@ Power
 -----
 
 The engine's grid runs up to M9 and takes its supply from bumps on M9 on a 50 um grid.
-The static drop budget is 3% per rail, of which 2.5% is spent at the top and 0.5% inside
-the tiles.
+Each rail has nine bump columns (VSS from x 12.5 um, VDD from x 37.5 um, 50 um apart)
+and fifteen rows (y 25 to 725 um), and each bump lands on the middle one of three 2 um
+M9 straps, 6 um apart, that run the full height of the engine. M8 straps of 1.8 um run
+across, one every 6.25 um for each rail. The static drop budget is 3% per rail, of
+which 2.5% is spent at the top and 0.5% inside the tiles.
+
+The tile's LEF gives each of its M6 supply straps as pieces of about 5.4 um. A static
+drop analysis takes a block's current at the centres of its pin shapes, and the pieces
+put those where the tile's current leaves its straps. A flat analysis that reads the
+tile's own grid needs no such view.
 
 Scan
 ----

@@ -81,8 +81,22 @@ engine-signoff-2    am_engine      sign-off    +33.3   0        +13.7   -       
                                                                                                            drc M9.W.5 and M4.W.3, `engine_signoff.rst`_
 engine-ir-5         am_engine      sign-off    +19.6   0        +14.2   -         -                        trial grid (M8 every 6.25 um, 14 um M9,
                                                                                                            bump row at 725 um): ir 1.75%/2.08%
-engine-ir-6         am_engine      sign-off    +35.8   0        +13.8   -         -                        trial grid with M9 as five 2 um straps a
-                                                                                                           column: ir 2.51%/3.27%, not taken
+engine-ir-6         am_engine      sign-off    +35.8   0        +13.8   -         -                        trial grid with M9 as 2 um straps (three
+                                                                                                           a column): ir 2.51%/3.27%, not taken
+drop-trial-1        am_engine      drop        -       -        -       -         -                        route-engine-4, tile pins in pieces:
+                                                                                                           1.39%/1.46%, `engine_signoff.rst`_
+drop-trial-2        am_engine      drop        -       -        -       -         -                        three 2 um M9 a column, M8 every 12.5:
+                                                                                                           1.45%/1.56%
+drop-trial-3        am_engine      drop        -       -        -       -         -                        three 2 um M9, M8 every 6.25, 15 rows:
+                                                                                                           1.20%/1.36%, taken
+drop-trial-4        am_engine      drop        -       -        -       -         -                        as 3 with M9 bars at the bumps: 1.20%/1.36%
+route-engine-5      am_engine      placement   +43.2   0        -2.6    -         -                        new grid, tile pins in pieces, sources
+                                                                                                           at cc49d74, tile-flow-6
+route-engine-5      am_engine      clock tree  +23.4   0        +6.3    -         -
+route-engine-5      am_engine      global rt.  -9.9    -0.30    +7.1    0 (1s)    -
+route-engine-5      am_engine      ECO         +7.5    0        +13.7   -         0                        extracted, final flow check
+flat-5              both levels    flat        +18.1   0        +12.4   -         -                        route-engine-5; tiles within 16.6 ps
+                                                                                                           at both corners, ``flat_timing.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -83,10 +83,9 @@ tiles with their own runs' power). Two groups fail.
 ==========  ===================================================================
 Group       Cause
 ==========  ===================================================================
-ir          2.70% on VDD and 2.93% on VSS against 2.5%. The worst points lie at
-            the side edges, 37.5 to 38.5 um past a rail's last bump column, where
-            the current runs along M8 alone, and at the top edge, 59 um past the
-            last bump row.
+ir          2.70% on VDD and 2.93% on VSS against 2.5%. The worst points are
+            the tiles themselves (18.9 mV at ``u_tile6`` on VDD, 20.5 mV at
+            ``u_tile7`` on VSS); see below for why.
 drc         M9.W.5 (18 markers): the deck allows M9 at most 2 um wide, which the
             technology LEF does not state, and the straps are 10 um. M4.W.3 (2,145
             markers): the tiles' M4-to-M5 power vias on the bitmap register files
@@ -105,12 +104,59 @@ M9 under each bump column                     VDD drop    VSS drop    setup, hol
 ============================================  ==========  ==========  ================
 one 10 um strap (route-engine-4)              2.70%       2.93%       +33.3, +13.7
 one 14 um strap (engine-ir-5)                 1.75%       2.08%       +19.6, +14.2
-five 2 um straps, 1 um apart (engine-ir-6)    2.51%       3.27%       +35.8, +13.8
+2 um straps (engine-ir-6)                     2.51%       3.27%       +35.8, +13.8
 ============================================  ==========  ==========  ================
 
-The 14 um strap meets the drop but breaks M9.W.5 as the 10 um one does. Five straps
-within the deck's width limit carry less than the solid strap and drop more than
-route-engine-4 does, so neither trial was taken into the flow. The next step is to
-find where the drop of engine-ir-6 builds up (the M8 to M9 vias of narrow straps are
-the first suspect) before another trial. The figure of 1.25% in engine-ir-3 was taken
+The trial of engine-ir-6 asked for five straps 3 um apart, but the grid generator
+built only every other one (three straps, 6 um apart), since 1 um is the least
+spacing of 2 um M9 and it does not build a strap at exactly that gap. The 14 um strap
+meets the drop but breaks M9.W.5 as the 10 um one does, so neither trial was taken
+into the flow.
+
+Static drop at the tiles' pins
+------------------------------
+
+The worst drop of every run above is at a tile's own node, so we looked at how the
+analysis draws a tile's current. It gives each instance one node and joins it to the
+centre of each of the instance's pin shapes. The tile's LEF, as the layout tool writes
+it, gives each of its 28 M6 straps per rail as one rectangle across the whole tile,
+with short caps at both ends. So all of a tile's 155 mA per rail left the top's grid at
+three points per strap, and ran up to 105 um along 0.288 um of M6 to get there. The
+currents through the top's M6-to-M7 vias over ``u_tile3`` in engine-signoff-2 show it:
+up to 2.8 mA through the vias over the middle of the straps and at their ends, under
+0.05 mA through most others. In the tile the current leaves its M6 straps at every M5
+strap under them, spread over the whole tile.
+
+The tile's LEF now gives each M6 supply strap as pieces of about 5.4 um (2,184 in
+all), made from the abstract by ``flow/tile/supply_pieces.py``. The pieces cover
+exactly the straps, so the tile's layout and its sign-off are unchanged. We then
+judged trial grids with the layout tool's static drop analysis, using sign-off's layer
+resistances, instance powers and feed points, on route-engine-4's placement with the
+trial's M8 and M9 in place of its own. These analyses (drop-trial-1 to 4) are estimates
+for choosing the grid; only the sign-off run below counts.
+
+=============  ===========  ===================  =======================  ====  ======  ======
+Run            Tile pins    M8, each rail        M9 under a bump column   Rows  VDD     VSS
+=============  ===========  ===================  =======================  ====  ======  ======
+engine-sig.-2  whole        1.8 um every 12.5    one 10 um strap          14    2.70%   2.93%
+drop-trial-1   pieces       1.8 um every 12.5    one 10 um strap          14    1.39%   1.46%
+drop-trial-2   pieces       1.8 um every 12.5    three 2 um, 6 um apart   15    1.45%   1.56%
+drop-trial-3   pieces       1.8 um every 6.25    three 2 um, 6 um apart   15    1.20%   1.36%
+drop-trial-4   pieces       1.8 um every 6.25    as 3, with 2 um M9 bars  15    1.20%   1.36%
+=============  ===========  ===================  =======================  ====  ======  ======
+
+With the pieces, the worst points move into the top's own logic between the tile rows
+(the fitter around x 336, y 354 on VSS, and the memory clock buffers around x 104,
+y 410 on VDD). In drop-trial-4 each bump also had three horizontal 2 um M9 bars across
+its straps; they changed nothing, since a bump feeds the analysis at one point on one
+strap and M8 spreads the current to the other two. The flow takes the grid of
+drop-trial-3 (sources at ``491f3e1``).
+
+One weakness stays. The analysis joins all pieces of a tile to its one node, so the
+figure it gives at a tile is a mean over the tile's pins, weighted by their current,
+and not the worst pin. In drop-trial-3 the tiles' nodes read 1.8 to 2.5 mV, while the
+top's own cells, whose drop also holds the rails from M6 down to M1, read up to 9.5 mV.
+We take the worst M7 point over a tile to lie below the worst cell of the top, which
+with the tile's own 0.25% stays inside the 3% that both levels share, but the analysis
+does not show that point. The figure of 1.25% in engine-ir-3 was taken
 before the tile's run had written its power, so the tiles drew no current there.
