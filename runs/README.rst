@@ -97,6 +97,8 @@ route-engine-5      am_engine      global rt.  -9.9    -0.30    +7.1    0 (1s)  
 route-engine-5      am_engine      ECO         +7.5    0        +13.7   -         0                        extracted, final flow check
 flat-5              both levels    flat        +18.1   0        +12.4   -         -                        route-engine-5; tiles within 16.6 ps
                                                                                                            at both corners, ``flat_timing.txt``
+engine-signoff-3    am_engine      sign-off    +22.4   0        +13.4   -         open                     whole run on route-engine-5: SIGNOFF OPEN,
+                                                                                                           ir 1.58%/1.99%, drc M4.W.3 as ``tool:``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -160,3 +160,38 @@ We take the worst M7 point over a tile to lie below the worst cell of the top, w
 with the tile's own 0.25% stays inside the 3% that both levels share, but the analysis
 does not show that point. The figure of 1.25% in engine-ir-3 was taken
 before the tile's run had written its power, so the tiles drew no current there.
+
+Third whole sign-off
+--------------------
+
+Run engine-signoff-3 took route-engine-5 (sources at ``cc49d74``: the grid of
+drop-trial-3, the tile's pins in pieces, the tile of tile-signoff-3) through every
+group with ``--record`` in 1 hour 36 minutes at ``-j 10``
+(``signoff/am_engine_full_3.txt``). The verdict is SIGNOFF OPEN: 28 groups pass and drc
+stays open on its ``tool:`` row.
+
+==========  ==================================  ==================================
+Group       engine-signoff-2                    engine-signoff-3
+==========  ==================================  ==================================
+slack       setup +33.3 ps, hold +13.7 ps       setup +22.4 ps, hold +13.4 ps
+ir          2.70% VDD, 2.93% VSS (fail)         1.58% VDD, 1.99% VSS (pass)
+drc         M9.W.5 (18), M4.W.3 (2,145)         M4.W.3 (2,145), open as ``tool:``
+power       968 mW                              968 mW
+others      pass                                pass
+==========  ==================================  ==================================
+
+The worst points of the drop are now clock buffers of the top (``clkbuf_leaf_167_clk``
+at x 336, y 406 um on VSS, the memory clock buffer at x 104, y 410 um on VDD), in the
+band between the tile rows; ``signoff/am_engine_ir_7.txt`` has the solver's summary.
+The M9 straps no longer break M9.W.5. The deck ran on 681 of the die's 3,404 windows,
+as sign-off draws them, so the other windows were not checked in this run.
+
+Every M4.W.3 marker lies on a supply pin of one of the 32 register files, placed through
+the tile and the engine (``make abstract-markers``: 2,145 markers, 2,145 on the pins,
+0 elsewhere). These are the tile's power vias onto the register files' 0.096 um M4
+pins, whose enclosures take the pins' height. The tile's own run draws the black box's
+pins under them and passes, while the engine's run draws the pins only of its own
+black boxes (the two fakeram macros), not of those inside the tile's GDS. The item
+stays open under a ``tool:`` row. A legal M4 enclosure alone would have to be an odd
+multiple of 24 nm tall and would bend where it meets the pin (M4.AUX.3), so we did not
+change the vias.
