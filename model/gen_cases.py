@@ -484,7 +484,12 @@ def gen_engine_roads():
     them, so each bank's road queue fills while the fitter works through the roads.
     Many roads have exactly five layers, so a lost ID loses a track. The third event
     floods layer 0 with hits of the chained bin, whose lookups are slow, so the stop
-    bits must hold the ingress."""
+    bits must hold the ingress.
+
+    The seven layer-3 superstrips share two home rows, four tags on the first and
+    three on the second, so both rows overflow into the row after them. The last two
+    events make a layer-3 lookup wait in a linked row while the next row is read (see
+    below)."""
     rng = random.Random(31)
     rows_taken = [set() for _ in range(am.LAYERS)]
     shared = [free_superstrip(rng, rows_taken[layer]) for layer in range(3)]
@@ -493,6 +498,23 @@ def gen_engine_roads():
             rows_taken[layer].add((am.home_row(shared[layer]) + offset) % am.ROWS)
     spread = [[free_superstrip(rng, rows_taken[layer]) for _ in range(count)]
               for layer, count in ((3, 7), (4, 4), (5, 4))]
+
+    # The seven layer-3 superstrips above are replaced by the two shared rows, drawn from
+    # a generator of their own. The draws of the main one stay as they were, so the first
+    # three events keep their hits. Among them, pattern 26 of event 3000 fires without
+    # layer 5, so its layer-0 ID (entry 8 of the chain's third row, bank 2) must arrive.
+    row_rng = random.Random(3)
+    rows_taken[3] = set()
+    layer3 = []
+    for tag_count in (4, 3):
+        while True:
+            home = row_rng.randrange(am.ROWS)
+            rows = {home, (home + 1) % am.ROWS}
+            if not rows & rows_taken[3]:
+                break
+        rows_taken[3] |= rows
+        layer3 += [tag << 8 | (home ^ tag * 0x55) for tag in range(tag_count)]
+    spread[0] = layer3
     patterns = []
     for second in range(4):
         for first in range(7):
@@ -512,6 +534,22 @@ def gen_engine_roads():
         events.append((tag, hits))
     flood = [[(shared[0], rng.randrange(64)) for _ in range(24)]] + [[] for _ in range(5)]
     events.append((3002, flood))
+
+    # Event 3003 sends the chained bins six times on layers 0 to 2 and fires nothing.
+    # Its IDs keep every bank busy long after 3004 has entered, which follows at once
+    # because its hit-store half was freed with 3002. The banks hold 3004's IDs until
+    # they finish 3003, so the eight layer-3 words ahead of superstrip 0, one ID per
+    # bank each, fill the layer's crossbar queues. The IDs of superstrip 0 then wait in
+    # its linked home row while the lookup reads the next row, and must still leave
+    # as fetched. The layer-5 hit fires one pattern of each layer-3 superstrip, on
+    # five layers.
+    busy = [[(shared[layer], rng.randrange(64)) for _ in range(6)] for layer in range(3)]
+    events.append((3003, busy + [[] for _ in range(3)]))
+    hits = [[(shared[layer], rng.randrange(64))] for layer in range(3)]
+    hits.append([(layer3[first], rng.randrange(64)) for first in (1, 2, 3, 4, 5, 6, 4, 5, 0)])
+    hits.append([])
+    hits.append([(spread[2][rng.randrange(4)], rng.randrange(64))])
+    events.append((3004, hits))
     engine_case("roads", writes, event_streams(events), threshold=0xFFFF)
 
 
