@@ -99,6 +99,8 @@ flat-5              both levels    flat        +18.1   0        +12.4   -       
                                                                                                            at both corners, ``flat_timing.txt``
 engine-signoff-3    am_engine      sign-off    +22.4   0        +13.4   -         open                     whole run on route-engine-5: SIGNOFF OPEN,
                                                                                                            ir 1.58%/1.99%, drc M4.W.3 as ``tool:``
+engine-mutants-4    am_engine      mutants     -       -        -       -         -                        bench and mutants at b6064ca: 101 caught,
+                                                                                                           5 of 52 survive
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
