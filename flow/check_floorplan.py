@@ -10,7 +10,7 @@ import sys
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 GRID_X = 1.728
 GRID_Y = 8.64
-KEEPOUT = (200.0, 345.0, 250.0, 395.0)
+KEEPOUT = (214.328, 359.48, 264.328, 409.48)
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 TRACKS = {"M4": (0.012, 0.048), "M6": (0.016, 0.064)}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -287,7 +287,9 @@ def check_tile(args, report, sizes):
         w, h = sizes.get(master, (0.0, 0.0))
         used += w * h
     utilization = 100 * used / core_area
-    report.check(57.0 <= utilization <= 67.0, f"tile utilization {utilization:.1f}% (about 62)",
+    # The placed count grew 0.7 points by the routed layout on both outlines, so a
+    # placement above 61% could not end at the 62% target (Sizes and margins).
+    report.check(55.0 <= utilization <= 61.0, f"tile utilization {utilization:.1f}% after placement (55 to 61)",
                  key="floorplan_tile_utilization")
 
     wrong_side = [name for name, (layer, x, y) in design["pins"].items() if abs(x - x1) > 1.0]

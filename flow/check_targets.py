@@ -11,7 +11,7 @@ Limits and their sources (doc/spec.rst, and the README's targets table):
   register, as built 3.
   Targets table: SLVT cells at most 35% of each level's standard cells, tile
   utilization 62%.
-  Floorplan section: tile 210.816 x 146.88 um with 10 fakeram_256x128 and 4
+  Floorplan section: tile 224.64 x 155.52 um with 10 fakeram_256x128 and 4
   fakeregfile_64x64; engine with 8 tiles, 1 fakeram_256x128 and 12 fakeram_256x64
   (125 SRAMs in all).
 """
@@ -33,7 +33,7 @@ ROAD_LIMIT = 4
 ROAD_BUILT = 3
 SLVT_LIMIT = 35.0
 TILE_UTILIZATION = 62.0
-TILE_SIZE = (210.816, 146.88)
+TILE_SIZE = (224.64, 155.52)
 TILE_MACROS = {"fakeram_256x128": 10, "fakeregfile_64x64": 4}
 ENGINE_MACROS = {"am_tile": 8, "fakeram_256x128": 1, "fakeram_256x64": 12}
 # Unannotated drivers beyond this share of the design mean a netlist and a SPEF of

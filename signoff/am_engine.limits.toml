@@ -72,3 +72,7 @@ max = 16.0
 [[goal]]
 figure = "bench_fit_cycles"    # FIGURE fit_cycles: cycles per fit while the fitter has roads queued
 max = 6.0
+
+[[goal]]
+figure = "die_area_um2"        # eight tiles at 62% utilization in four pairs, spine, band and strips, aspect about 1.6
+max = 380000.0

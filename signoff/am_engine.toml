@@ -86,7 +86,7 @@ modes = ["shift"]
 reason = "the resets stay released during scan shift"
 
 # Bumps on M9: each rail has a bump every 50 um in x and y, on the middle one of its
-# five M9 straps (VSS from x 12.5, VDD from x 37.5, both at a pitch of 50 um), in 15
+# three M9 straps (VSS from x 12.5 to 462.5, VDD from x 37.5 to 437.5, at a pitch of 50 um), in 15
 # rows from y 25 to y 725 um.
 [power]
 sources.VDD = [
@@ -107,19 +107,19 @@ sources.VDD = [
     ["M9", 37.5, 725.0], ["M9", 87.5, 725.0], ["M9", 137.5, 725.0], ["M9", 187.5, 725.0], ["M9", 237.5, 725.0], ["M9", 287.5, 725.0], ["M9", 337.5, 725.0], ["M9", 387.5, 725.0], ["M9", 437.5, 725.0],
 ]
 sources.VSS = [
-    ["M9", 12.5, 25.0], ["M9", 62.5, 25.0], ["M9", 112.5, 25.0], ["M9", 162.5, 25.0], ["M9", 212.5, 25.0], ["M9", 262.5, 25.0], ["M9", 312.5, 25.0], ["M9", 362.5, 25.0], ["M9", 412.5, 25.0],
-    ["M9", 12.5, 75.0], ["M9", 62.5, 75.0], ["M9", 112.5, 75.0], ["M9", 162.5, 75.0], ["M9", 212.5, 75.0], ["M9", 262.5, 75.0], ["M9", 312.5, 75.0], ["M9", 362.5, 75.0], ["M9", 412.5, 75.0],
-    ["M9", 12.5, 125.0], ["M9", 62.5, 125.0], ["M9", 112.5, 125.0], ["M9", 162.5, 125.0], ["M9", 212.5, 125.0], ["M9", 262.5, 125.0], ["M9", 312.5, 125.0], ["M9", 362.5, 125.0], ["M9", 412.5, 125.0],
-    ["M9", 12.5, 175.0], ["M9", 62.5, 175.0], ["M9", 112.5, 175.0], ["M9", 162.5, 175.0], ["M9", 212.5, 175.0], ["M9", 262.5, 175.0], ["M9", 312.5, 175.0], ["M9", 362.5, 175.0], ["M9", 412.5, 175.0],
-    ["M9", 12.5, 225.0], ["M9", 62.5, 225.0], ["M9", 112.5, 225.0], ["M9", 162.5, 225.0], ["M9", 212.5, 225.0], ["M9", 262.5, 225.0], ["M9", 312.5, 225.0], ["M9", 362.5, 225.0], ["M9", 412.5, 225.0],
-    ["M9", 12.5, 275.0], ["M9", 62.5, 275.0], ["M9", 112.5, 275.0], ["M9", 162.5, 275.0], ["M9", 212.5, 275.0], ["M9", 262.5, 275.0], ["M9", 312.5, 275.0], ["M9", 362.5, 275.0], ["M9", 412.5, 275.0],
-    ["M9", 12.5, 325.0], ["M9", 62.5, 325.0], ["M9", 112.5, 325.0], ["M9", 162.5, 325.0], ["M9", 212.5, 325.0], ["M9", 262.5, 325.0], ["M9", 312.5, 325.0], ["M9", 362.5, 325.0], ["M9", 412.5, 325.0],
-    ["M9", 12.5, 375.0], ["M9", 62.5, 375.0], ["M9", 112.5, 375.0], ["M9", 162.5, 375.0], ["M9", 212.5, 375.0], ["M9", 262.5, 375.0], ["M9", 312.5, 375.0], ["M9", 362.5, 375.0], ["M9", 412.5, 375.0],
-    ["M9", 12.5, 425.0], ["M9", 62.5, 425.0], ["M9", 112.5, 425.0], ["M9", 162.5, 425.0], ["M9", 212.5, 425.0], ["M9", 262.5, 425.0], ["M9", 312.5, 425.0], ["M9", 362.5, 425.0], ["M9", 412.5, 425.0],
-    ["M9", 12.5, 475.0], ["M9", 62.5, 475.0], ["M9", 112.5, 475.0], ["M9", 162.5, 475.0], ["M9", 212.5, 475.0], ["M9", 262.5, 475.0], ["M9", 312.5, 475.0], ["M9", 362.5, 475.0], ["M9", 412.5, 475.0],
-    ["M9", 12.5, 525.0], ["M9", 62.5, 525.0], ["M9", 112.5, 525.0], ["M9", 162.5, 525.0], ["M9", 212.5, 525.0], ["M9", 262.5, 525.0], ["M9", 312.5, 525.0], ["M9", 362.5, 525.0], ["M9", 412.5, 525.0],
-    ["M9", 12.5, 575.0], ["M9", 62.5, 575.0], ["M9", 112.5, 575.0], ["M9", 162.5, 575.0], ["M9", 212.5, 575.0], ["M9", 262.5, 575.0], ["M9", 312.5, 575.0], ["M9", 362.5, 575.0], ["M9", 412.5, 575.0],
-    ["M9", 12.5, 625.0], ["M9", 62.5, 625.0], ["M9", 112.5, 625.0], ["M9", 162.5, 625.0], ["M9", 212.5, 625.0], ["M9", 262.5, 625.0], ["M9", 312.5, 625.0], ["M9", 362.5, 625.0], ["M9", 412.5, 625.0],
-    ["M9", 12.5, 675.0], ["M9", 62.5, 675.0], ["M9", 112.5, 675.0], ["M9", 162.5, 675.0], ["M9", 212.5, 675.0], ["M9", 262.5, 675.0], ["M9", 312.5, 675.0], ["M9", 362.5, 675.0], ["M9", 412.5, 675.0],
-    ["M9", 12.5, 725.0], ["M9", 62.5, 725.0], ["M9", 112.5, 725.0], ["M9", 162.5, 725.0], ["M9", 212.5, 725.0], ["M9", 262.5, 725.0], ["M9", 312.5, 725.0], ["M9", 362.5, 725.0], ["M9", 412.5, 725.0],
+    ["M9", 12.5, 25.0], ["M9", 62.5, 25.0], ["M9", 112.5, 25.0], ["M9", 162.5, 25.0], ["M9", 212.5, 25.0], ["M9", 262.5, 25.0], ["M9", 312.5, 25.0], ["M9", 362.5, 25.0], ["M9", 412.5, 25.0], ["M9", 462.5, 25.0],
+    ["M9", 12.5, 75.0], ["M9", 62.5, 75.0], ["M9", 112.5, 75.0], ["M9", 162.5, 75.0], ["M9", 212.5, 75.0], ["M9", 262.5, 75.0], ["M9", 312.5, 75.0], ["M9", 362.5, 75.0], ["M9", 412.5, 75.0], ["M9", 462.5, 75.0],
+    ["M9", 12.5, 125.0], ["M9", 62.5, 125.0], ["M9", 112.5, 125.0], ["M9", 162.5, 125.0], ["M9", 212.5, 125.0], ["M9", 262.5, 125.0], ["M9", 312.5, 125.0], ["M9", 362.5, 125.0], ["M9", 412.5, 125.0], ["M9", 462.5, 125.0],
+    ["M9", 12.5, 175.0], ["M9", 62.5, 175.0], ["M9", 112.5, 175.0], ["M9", 162.5, 175.0], ["M9", 212.5, 175.0], ["M9", 262.5, 175.0], ["M9", 312.5, 175.0], ["M9", 362.5, 175.0], ["M9", 412.5, 175.0], ["M9", 462.5, 175.0],
+    ["M9", 12.5, 225.0], ["M9", 62.5, 225.0], ["M9", 112.5, 225.0], ["M9", 162.5, 225.0], ["M9", 212.5, 225.0], ["M9", 262.5, 225.0], ["M9", 312.5, 225.0], ["M9", 362.5, 225.0], ["M9", 412.5, 225.0], ["M9", 462.5, 225.0],
+    ["M9", 12.5, 275.0], ["M9", 62.5, 275.0], ["M9", 112.5, 275.0], ["M9", 162.5, 275.0], ["M9", 212.5, 275.0], ["M9", 262.5, 275.0], ["M9", 312.5, 275.0], ["M9", 362.5, 275.0], ["M9", 412.5, 275.0], ["M9", 462.5, 275.0],
+    ["M9", 12.5, 325.0], ["M9", 62.5, 325.0], ["M9", 112.5, 325.0], ["M9", 162.5, 325.0], ["M9", 212.5, 325.0], ["M9", 262.5, 325.0], ["M9", 312.5, 325.0], ["M9", 362.5, 325.0], ["M9", 412.5, 325.0], ["M9", 462.5, 325.0],
+    ["M9", 12.5, 375.0], ["M9", 62.5, 375.0], ["M9", 112.5, 375.0], ["M9", 162.5, 375.0], ["M9", 212.5, 375.0], ["M9", 262.5, 375.0], ["M9", 312.5, 375.0], ["M9", 362.5, 375.0], ["M9", 412.5, 375.0], ["M9", 462.5, 375.0],
+    ["M9", 12.5, 425.0], ["M9", 62.5, 425.0], ["M9", 112.5, 425.0], ["M9", 162.5, 425.0], ["M9", 212.5, 425.0], ["M9", 262.5, 425.0], ["M9", 312.5, 425.0], ["M9", 362.5, 425.0], ["M9", 412.5, 425.0], ["M9", 462.5, 425.0],
+    ["M9", 12.5, 475.0], ["M9", 62.5, 475.0], ["M9", 112.5, 475.0], ["M9", 162.5, 475.0], ["M9", 212.5, 475.0], ["M9", 262.5, 475.0], ["M9", 312.5, 475.0], ["M9", 362.5, 475.0], ["M9", 412.5, 475.0], ["M9", 462.5, 475.0],
+    ["M9", 12.5, 525.0], ["M9", 62.5, 525.0], ["M9", 112.5, 525.0], ["M9", 162.5, 525.0], ["M9", 212.5, 525.0], ["M9", 262.5, 525.0], ["M9", 312.5, 525.0], ["M9", 362.5, 525.0], ["M9", 412.5, 525.0], ["M9", 462.5, 525.0],
+    ["M9", 12.5, 575.0], ["M9", 62.5, 575.0], ["M9", 112.5, 575.0], ["M9", 162.5, 575.0], ["M9", 212.5, 575.0], ["M9", 262.5, 575.0], ["M9", 312.5, 575.0], ["M9", 362.5, 575.0], ["M9", 412.5, 575.0], ["M9", 462.5, 575.0],
+    ["M9", 12.5, 625.0], ["M9", 62.5, 625.0], ["M9", 112.5, 625.0], ["M9", 162.5, 625.0], ["M9", 212.5, 625.0], ["M9", 262.5, 625.0], ["M9", 312.5, 625.0], ["M9", 362.5, 625.0], ["M9", 412.5, 625.0], ["M9", 462.5, 625.0],
+    ["M9", 12.5, 675.0], ["M9", 62.5, 675.0], ["M9", 112.5, 675.0], ["M9", 162.5, 675.0], ["M9", 212.5, 675.0], ["M9", 262.5, 675.0], ["M9", 312.5, 675.0], ["M9", 362.5, 675.0], ["M9", 412.5, 675.0], ["M9", 462.5, 675.0],
+    ["M9", 12.5, 725.0], ["M9", 62.5, 725.0], ["M9", 112.5, 725.0], ["M9", 162.5, 725.0], ["M9", 212.5, 725.0], ["M9", 262.5, 725.0], ["M9", 312.5, 725.0], ["M9", 362.5, 725.0], ["M9", 412.5, 725.0], ["M9", 462.5, 725.0],
 ]

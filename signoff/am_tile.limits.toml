@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.022]
 [[goal]]
 figure = "bench_bitmap_updates"   # FIGURE bitmap_updates: peak sustained updates per cycle, bank stress run
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"        # outline for 62% utilization: about 21,500 um2 of cells, taps and SRAMs at RTL freeze
+min = 34000.0
+max = 35600.0

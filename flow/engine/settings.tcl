@@ -12,10 +12,11 @@ set band_steps 11
 set spine_steps 17
 
 # region of the track port's reset synchronizer, in the spine beside tiles 4 and 5
-set track_reset_region {212 480 238 492}
+set track_reset_region {226 480 252 492}
 
-# monitor keep-out, blocked for cells and for wires on M1 to M7
-set keepout {200 345 250 395}
+# monitor keep-out, 50 x 50 um on the spine axis (x 239.328) at mid-height (y 384.48),
+# blocked for cells and for wires on M1 to M7
+set keepout {214.328 359.48 264.328 409.48}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # band memories: the fitter's ring reaches this far west of the keep-out and the

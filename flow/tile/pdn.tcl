@@ -15,7 +15,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 # Rows stop 1.08 um short of the bitmap register files, and the 2.7 um pattern does not
 # repeat with their 30.24 um pitch. One more pair a bitmap, just inside the row ends on
 # its west side, feeds the clock buffers that gather there.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 30.24 -offset 88.32
+set bitmap_west [tcl::mathfunc::min {*}[lmap inst [instances_of fakeregfile_64x64] {
+    expr {[[$inst getBBox] xMin] / double($dbu)}
+}]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $bitmap_pitch \
+    -offset [expr {$bitmap_west - 1.536}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

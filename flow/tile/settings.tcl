@@ -1,8 +1,10 @@
 # am_tile layout settings (um)
 
-# outline: 122 x 1.728 by 17 x 8.64, so that copies placed on that grid share the top's tracks
-set die_width [expr {122 * 1.728}]
-set die_height [expr {17 * 8.64}]
+# outline: 130 x 1.728 by 18 x 8.64 (224.64 x 155.52 um), so that copies placed on that
+# grid share the top's tracks. Sized for 62% utilization of the routed tile: the first
+# outline of 122 x 17 steps held the frozen RTL at 69.4% (see doc/spec.rst, Sizes).
+set die_width [expr {130 * 1.728}]
+set die_height [expr {18 * 8.64}]
 set site asap7sc7p5t
 set utilization_target 0.62
 
