@@ -427,45 +427,51 @@ Chains stay inside one clock domain. Each tile stitches one chain; at the top, c
 Floorplan
 ---------
 
-The engine is 451.008 um wide and 734.4 um tall (261 x 1.728 um by 85 x 8.64 um, aspect
-1.63). The grid of 1.728 um by 8.64 um is a common multiple of the site, the row height
-and every routing pitch, so every tile origin on it puts the pins of all eight copies on
-the top's M4 and M6 tracks. From the bottom:
+The engine is 478.656 um wide and 768.96 um tall (277 x 1.728 um by 89 x 8.64 um,
+aspect 1.61), 368,073 um2. The grid of 1.728 um by 8.64 um is a common multiple of the
+site, the row height and every routing pitch, so every tile origin on it puts the pins of
+all eight copies on the top's M4 and M6 tracks. From the bottom:
 
 ==============  ================  ==========================================================
 Region          y (um)            Contents
 ==============  ================  ==========================================================
 Bottom strip    0 to 17.28        hit and APB pins, ingress, APB slave, reset synchronizers
-Row 1           17.28 to 164.16   ``u_tile0`` (R0, x 0), ``u_tile1`` (MY, x 240.192)
-Plain channel   164.16 to 172.8   repeaters only
-Row 2           172.8 to 319.68   ``u_tile2``, ``u_tile3``
-Band            319.68 to 414.72  hit store, constants memory, road merge, fitter, monitor
+Row 1           17.28 to 172.8    ``u_tile0`` (R0, x 0), ``u_tile1`` (MY, x 254.016)
+Plain channel   172.8 to 181.44   repeaters only
+Row 2           181.44 to 336.96  ``u_tile2``, ``u_tile3``
+Band            336.96 to 432.0   hit store, constants memory, road merge, fitter, monitor
                                   keep-out
-Row 3           414.72 to 561.6   ``u_tile4``, ``u_tile5``
-Plain channel   561.6 to 570.24   repeaters only
-Row 4           570.24 to 717.12  ``u_tile6``, ``u_tile7``
-Top strip       717.12 to 734.4   track pins and output stage
-Spine           x 210.816 to      stations, stop OR tree, merge skid registers,
-                240.192           configuration and reset pipeline
+Row 3           432.0 to 587.52   ``u_tile4``, ``u_tile5``
+Plain channel   587.52 to 596.16  repeaters only
+Row 4           596.16 to 751.68  ``u_tile6``, ``u_tile7``
+Top strip       751.68 to 768.96  track pins and output stage
+Spine           x 224.64 to       stations, stop OR tree, merge skid registers,
+                254.016           configuration and reset pipeline
 ==============  ================  ==========================================================
 
-The monitor keep-out covers x 200 to 250 and y 345 to 395: a placement blockage and
-routing blockages on M1 to M7. The fitter, the densest switching logic and so the hot
-spot, sits around it.
+The monitor keep-out is 50 um square on the spine axis at mid-height, x 214.328 to
+264.328 and y 359.48 to 409.48: a placement blockage and routing blockages on M1 to M7.
+The fitter, the densest switching logic and so the hot spot, sits around it.
 
-The tile is 210.816 um by 146.88 um (122 x 1.728 by 17 x 8.64), 30,965 um2. Its ten
+The tile is 224.64 um by 155.52 um (130 x 1.728 by 18 x 8.64), 34,936 um2. Its ten
 256x128 SRAMs stand in one row along the north edge in facing pairs, whose pin edges
 share a channel of 4.32 um, and the four register files and the logic fill the southern
-strip beside the east edge, where every pin lies. The left tiles are placed R0 and the
-right ones MY, so one pin order serves both columns.
+strip beside the east edge, where every pin lies. The row of SRAMs is 190 um long, so
+the logic also takes the 34 um beside its east end, next to the pins. The left tiles
+are placed R0 and the right ones MY, so one pin order serves both columns.
 
 Sizes and margins
 -----------------
 
-Tile area. The SRAMs take 10 x 16.72 x 84 + 4 x 8.36 x 28 = 14,981 um2. Synthesis gives
-about 35,000 cells in 3,750 um2, so SRAMs and cells fill 60% of the outline, and the
-scan flops, taps and buffers of the layout bring it to about 66%, against the target of
-62%.
+Tile area. The SRAMs take 10 x 16.72 x 84 + 4 x 8.36 x 28 = 14,981 um2. With the cells
+of the scan netlist and the taps the tile holds 20,497 um2 at the floorplan, and the
+clock tree and the repairs bring it to about 21,070 um2 after routing. We count SRAMs,
+cells and taps, but not fill or decap, against the outline. The first outline of
+210.816 by 146.88 um (30,965 um2) ended at 68 to 69%, so the tile was resized to
+34,936 um2, where the routed layout is at 60.3% against the target of 62%. From
+placement to the routed layout the count grew by 0.7 points on both outlines, so the
+floorplan check holds the placed tile to 55 to 61%, which leaves a point for the tree
+and the repairs.
 
 Engine size. Eight tiles of about 35,000 cells and a top of about 51,000 give about
 330,000 cells, with 8 x 14 + 13 = 125 SRAMs. The top is larger than its estimate of
