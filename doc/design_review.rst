@@ -6,7 +6,8 @@ area and pin counts against the floorplan, budgets across boundaries and corners
 clock and power plans, and the design's own hazards. Each row below is a case that
 broke the plan, with the fix the specification now carries and the test or run that
 covers it. Rows R1 to R8 come from the first pass over the plan, rows S1 to S6 from a
-second pass.
+second pass, and rows R9 and R10 from the check of the first routed tile against the
+area target.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,24 @@ second pass.
      - The loader groups similar patterns on consecutive IDs and rotates the bank that
        takes three between groups.
      - Tile case ``similar`` and similar groups in the nominal workload.
+   * - R9
+     - The first tile outline, 210.816 by 146.88 um, cannot meet the 62% target. The
+       frozen RTL with its scan flops, taps, clock tree and repair buffers filled 68 to
+       69% of it after routing, because the first estimate counted only the
+       synthesized cells.
+     - serious
+     - The tile is 224.64 by 155.52 um (130 x 1.728 by 18 x 8.64, 34,936 um2) and the
+       engine 478.656 by 768.96 um, aspect 1.61. The pairs, the pin edge, the spine,
+       the channels and the keep-out on the spine axis stay as they were. The hops grow
+       by about 15 um, well inside a cycle.
+     - The target check on the routed tile (60.3%, tile-flow-7), the floorplan check's
+       band of 55 to 61% after placement (the old outline's 67.2% fails it), the die
+       area goals of both levels in sign-off, and flat timing flat-6 for the longer
+       hops.
+   * - R10
+     - The first outline was treated as fixed by the bus plan, so a tile at the target
+       could not be drawn within it.
+     - none
+     - The bus plan follows the tile. The die area goals were set for the resized
+       outline.
+     - The die area goals of both levels in sign-off.

@@ -40,6 +40,34 @@ proc report_slack {label} {
     return [list $setup $hold]
 }
 
+# Input ports whose nets reach a cell other than a buffer. A setup repair can move a
+# load onto the port's own net past its buffer, and sign-off wants a buffer between
+# every port and the logic. Clock ports are left out.
+proc bare_input_ports {} {
+    set bare {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk apb_pclk}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare [$net getName]
+                break
+            }
+        }
+    }
+    return $bare
+}
+
+proc buffer_bare_input_ports {buffer_cell} {
+    set bare [bare_input_ports]
+    foreach net_name $bare {
+        insert_buffer -net $net_name -buffer_cell $buffer_cell -buffer_name port_buffer -net_name ${net_name}_buffered
+        puts "buffered input port $net_name again"
+    }
+    return [llength $bare]
+}
+
 set spef $results/6_eco.spef
 extract_corners $spef
 lassign [report_slack "5_route extracted"] setup hold
@@ -47,7 +75,8 @@ lassign [report_slack "5_route extracted"] setup hold
 # Without a round the wires stay as routed, and so does the router's report.
 file copy -force $results/reports/5_route_drc.rpt $results/reports/6_eco_drc.rpt
 set round 0
-while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_margin)} {
+set bare [bare_input_ports]
+while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_margin || ($round == 0 && [llength $bare]))} {
     incr round
 
     remove_fillers
@@ -59,6 +88,7 @@ while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    buffer_bare_input_ports $port_buffer
     detailed_placement
     check_placement -verbose
 
@@ -88,6 +118,8 @@ while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_
 }
 
 check_placement -verbose
+set bare [bare_input_ports]
+if {[llength $bare]} { error "input ports without a buffer: $bare" }
 save_stage 6_eco
 
 # Parasitics for each corner, under the names that each corner's timing reads, as

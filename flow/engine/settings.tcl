@@ -50,6 +50,7 @@ set port_register_skew 30
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set memory_clock_levels {fakeram_256x128 2 fakeram_256x64 2}
 set rst_buffer BUFx12f_ASAP7_75t_SL
+set port_buffer BUFx4_ASAP7_75t_SL
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set placement_density 0.55
