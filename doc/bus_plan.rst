@@ -3,44 +3,117 @@ Bus plan and port budgets
 
 The engine's long wires are the broadcast going up the spine, the roads coming back
 down to the band, the configuration bus and the tracks going up to the top strip. Every
-bus is registered at both ends of each hop, and no hop is longer than about 300 um, so
-each one fits in a cycle with room for the repeaters.
+bus is registered at both ends of each hop. In the routed layout no hop is longer than
+about 450 um, and each one fits in a cycle with room for its repeaters.
+
+The layout figures below are measured on route-engine-6, the final (6_eco) stage of the
+engine built at ab2dbab with the 224.64 x 155.52 um tile. ``make bus-report`` prints
+them from that stage's DEF and the tile's LEF into ``reports/bus_report.txt`` of the
+engine's build folder, so they can be regenerated after every layout run.
 
 Buses
 -----
 
-=====================  =====  ==============================  ==================  ================
-Bus                    Wires  Path                            Registers           Layers
-=====================  =====  ==============================  ==================  ================
-Broadcast              84     ingress, S1, S2, tile inputs    3 at most           M5, M7 up the
-                                                                                  spine; M4, M6
-                                                                                  into tile pins
-Fine coordinates, tag  62     ingress, S1, hit store          2                   M5 in the spine
-Stop (tiles)           6      tiles 4-7 ORed at S2, all at    one per station     M5
+=====================  =====  ==============================  ==================
+Bus                    Wires  Path                            Registers
+=====================  =====  ==============================  ==================
+Broadcast              84     ingress, S1, S2, tile inputs    3 at most
+Fine coordinates, tag  50     ingress, S1, S2, hit store      3
+Stop (tiles)           6      tiles 4-7 ORed at S2, all at    one per station
                               S1, then ingress
-Stop (hit store)       6      hit store, band register, S1,   2                   M5
-                              ingress
-Road return            85     tile, merge, fitter             3 (limit 4)         M7 over the
-                       each                                                       tiles, M5 in
-                                                                                  the spine
-Configuration          50 up  bottom strip to the tiles       one per row         M3, M5
+Stop (hit store)       6      hit store, S2, S1, ingress      one per station
+Road return            85     tile, merge, fitter             3 (limit 4)
+                       each
+Configuration          50 up  bottom strip to the tiles       one per row
                        33     read data back, ORed per row
                        back
-Track                  130    band to top strip               1 or 2              M5, M7
-=====================  =====  ==============================  ==================  ================
+Track                  130    fitter, spine pipeline          2
+                              register, top strip
+=====================  =====  ==============================  ==================
 
-Stations sit in the spine, which is 30 um wide between the two tile columns, and in the
-band. No bus runs through a tile: the top's wires cross tiles on M7 only, and the
-repeaters sit in the spine, the plain channels and the band.
+Stations, the stop OR tree, the merge skid registers, the configuration registers and
+the track pipeline register sit in the spine, which is 29.4 um wide between the two tile
+columns, and in the band. The tile's LEF blocks M1 to M6 over the whole tile, so the
+top's wires cross tiles on M7 and above, and every repeater stands in the spine, the
+plain channels, the band or the strips.
 
-Broadcast timing. S1 lies between rows 1 and 2, about 160 um above the ingress, and
-feeds tiles 0 to 3. S2 lies in the band, about 200 um above S1, and feeds tiles 4 to 7,
-whose pins lie up to 300 um away. A word leaves the ingress register in cycle t and is
-in the input registers of tiles 0 to 3 in cycle t+2 and of tiles 4 to 7 in cycle t+3.
+Station positions
+-----------------
 
-Wire delay. M7 has 12.5 ohm/um and 0.15 fF/um. A 300 um hop repeated every 75 um has
-four segments of 940 ohm and 11 fF, each about 30 ps with its buffer at SS, so about
-120 ps in all, against a 740.7 ps period.
+The placer spreads each station's registers along the spine rather than packing them
+at one height. Positions are cell origins in the engine's coordinates.
+
+=================================  =========  ==============  ==============  ==========
+Registers                          Count      x (um)          y (um)          Mean y
+=================================  =========  ==============  ==============  ==========
+Ingress lane registers             84         227.2 to 251.8  38.9 to 193.9   85.6
+S1 lane registers                  84         227.6 to 252.0  55.1 to 194.9   118.6
+S1 fine coordinate and tag         50         225.0 to 250.7  129.9 to 442.8  239.3
+S2 lane registers                  84         189.4 to 253.6  291.3 to 389.1  331.6
+S2 fine coordinate and tag         50         224.3 to 252.1  133.9 to 445.8  250.3
+Merge skid registers, tiles 0-3    4 x 163    226.0 to 252.0  194.4 to 276.8
+Merge skid registers, tiles 4-7    4 x 163    225.3 to 251.5  493.6 to 584.0
+Merge 4:1 output registers         326        231.3 to 247.1  250.8 to 479.2  427.6
+Track pipeline register            259        226.8 to 250.4  704.4 to 726.6  712.2
+Track output stage                 266        227.9 to 248.5  723.6 to 743.6  734.1
+=================================  =========  ==============  ==============  ==========
+
+The fine coordinates and the tag need no timing from their stations beyond a cycle, so
+their registers of S1 and S2 end up side by side anywhere between y 130 and 446 um.
+
+Hops
+----
+
+A hop is measured as the Manhattan distance from the driving register to the farthest
+receiving pin or register it reaches through combinational cells. Buffers and
+inverters are those on the paths between the two ends. ASAP7's scan flops have only an
+inverted output, so most wires start with an inverter beside their register. The layer
+shares are of the routed wire length of the same paths, with the small ones left out.
+
+===============================  ========  =======  =========  ==============================
+Hop                              Longest   Buffers  Inverters  Wire by layer
+===============================  ========  =======  =========  ==============================
+Broadcast, ingress to S1         84 um     15       78         M3 65%, M5 32%
+Broadcast, S1 to tiles 0-3       284 um    353      84         M5 30%, M3 28%, M7 18%,
+                                                               M6 12%, M4 10%
+Broadcast, S1 to S2              336 um    351      84         M5 32%, M3 29%, M7 18%,
+                                                               M6 11%, M4 9%
+Broadcast, S2 to tiles 4-7       444 um    487      84         M7 50%, M5 20%, M6 15%, M3 9%
+Fine coordinates, S2 to store    255 um    130      36         M3 38%, M5 32%, M4 12%, M7 9%
+Stop, tiles 0-3 to S1            155 um    29       0          M5 40%, M3 28%, M7 18%, M4 8%
+Stop, tiles 4-7 to S2            222 um    26       0          M5 46%, M7 22%, M3 17%, M6 8%
+Stop, S2 to S1                   358 um    47       0          M5 41%, M7 30%, M3 16%, M4 7%
+Stop, S1 to ingress              212 um    531      32         M3 31%, M5 29%, M7 22%
+Road, tiles 0 and 1 to skid      156 um    137      1          M5 42%, M3 34%, M7 15%
+Road, tiles 2 to 5 to skid       50 um     198      1          M2 to M6
+Road, tiles 6 and 7 to skid      174 um    130      1          M5 51%, M3 33%, M7 7%
+Road, skid to 4:1 output         246 um    489      215        M5 35%, M7 24%, M3 21%
+Road, 4:1 output to fitter       194 um    158      6          M5 41%, M3 30%, M4 13%
+Road ready, merge to tiles       160 um    11       0          M5 54%, M7 17%, M3 16%
+Configuration, up to tiles       412 um    165      196        M3 26%, M5 25%, M6 18%,
+                                                               M4 14%, M7 13%
+Configuration, read data back    174 um    33       0          M4 33%, M6 25%, M3 15%, M5 14%
+Track, fitter to pipeline        88 um     78       123        M3 42%, M5 34%, M2 11%
+Track, pipeline to output stage  32 um     35       135        M3 48%, M5 38%, M2 10%
+Track, output stage to pins      41 um     129      128        M5 57%, M3 31%
+===============================  ========  =======  =========  ==============================
+
+The counts of the lower tiles' road hops and of the stop into the ingress include the
+buffers of the control logic at the far end (skid select, issue logic), because those
+paths share nets with the bus wires. The longest hop of all is the broadcast from S2 to
+the pins of tile 6 (``u_station2.lane_fields[53]`` to ``bc_lane[57]``).
+
+Broadcast timing. The S1 registers sit in the spine beside row 1, at most 84 um from the
+ingress registers, and feed tiles 0 to 3, whose pins lie up to 284 um away. The S2
+registers sit in the spine beside row 2 and in the lower band, 336 um at most from S1,
+and feed tiles 4 to 7, whose pins lie up to 444 um away. A word leaves the ingress
+register in cycle t and is in the input registers of tiles 0 to 3 in cycle t+2 and of
+tiles 4 to 7 in cycle t+3.
+
+Wire delay. M7 has 12.5 ohm/um and 0.15 fF/um. The 444 um hop repeated every 75 um has
+six segments of 940 ohm and 11 fF, each about 30 ps with its buffer at SS, so about
+180 ps in all, against a 740.7 ps period. The layout puts half of that hop on M7 and
+uses about six buffers a wire.
 
 Pin order. The left tiles are placed R0 with their pins on the east edge and the right
 tiles MY, so one pin order serves both, and the broadcast reaches both columns from the
@@ -51,7 +124,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers on both sides of a boundary
-(Sinuvel-AM specification, Clocks).
+(Sinuvel-AM specification, Clocks). The outside share is the input or output delay of
+the block's constraints, and the inside share is the rest of the 740.7 ps period.
 
 =========================  ==========  =================  ================================
 Boundary                   Direction   Outside (delay)    Inside
@@ -60,7 +134,8 @@ Tile inputs                in          444 ps (60%)       296 ps to the input re
 Tile outputs               out         444 ps (60%)       296 ps from the output register
 Engine hit ports           in and out  300 ps             440 ps
 Engine track ports         in and out  370 ps             370 ps
-Engine APB ports           in and out  5 ns               5 ns on apb_pclk
+Engine APB ports           in and out  5 ns               5 ns on ``apb_pclk``
+Scan ports, functional     in and out  300 ps             two cycles (multicycle)
 Scan ports, shift mode     in and out  3 ns               7 ns
 =========================  ==========  =================  ================================
 
@@ -72,9 +147,23 @@ Pin counts
 ----------
 
 A tile has 84 broadcast inputs, 6 stop outputs, 84 road outputs and one ready input,
-48 configuration inputs and 33 outputs, clock, reset and three scan pins: 261 pins on
-its east edge of 146.88 um, or about 0.56 um of edge per pin, shared between M4 and M6.
+48 configuration inputs and 33 outputs, clock, reset and three scan pins. These 261
+pins stand on the east edge of 155.52 um, 131 on M4 and 130 on M6, between y 11.6 and
+141.9 um, which is one pin every 0.50 um and about 0.83 um between neighbours on one
+layer.
+
+==================  =====  =================
+Tile pins           Count  y (um)
+==================  =====  =================
+``bc_lane``         84     104.1 to 141.9
+``bc_stop``         6      99.5 to 101.5
+``road_*``          85     59.2 to 96.9
+``cfg_*``           81     20.2 to 56.7
+``clk``             1      17.6
+``rst_n``           1      15.1
+scan                3      11.6 to 12.5
+==================  =====  =================
 
 The engine has 6 x 32 + 6 + 6 hit pins, the APB pins (24 address, 32 in and 32 out
 data, and control) and the scan and clock pins on the bottom edge, and 130 track pins on
-the top edge.
+the top edge, all on M5. Their positions are listed in Sinuvel-AM integration notes.

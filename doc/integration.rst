@@ -2,47 +2,149 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``am_engine`` on the die. The engine is
-one hard block with its own clock tree, power grid up to M9 and scan chains. Ports and
-registers are described in Sinuvel-AM interface.
+one hard block of 478.656 x 768.96 um with its own clock tree, power grid up to M9 and
+scan chains. Ports and registers are described in Sinuvel-AM interface. Pin positions
+and clock figures below are taken from route-engine-6, the final layout built at
+ab2dbab.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels under ``build/handoff/``: GDS, LEF,
-Liberty for the slow and fast corners, the final netlist, SPEF and the SDC of each mode.
-SRAM figures rest on the kit's abstract SRAM views, which have a typical timing view
-only, so every timing and power figure that involves an SRAM is an estimate with a 10%
-derate.
+``make views`` writes the views of each level into its own folder, ``build/views/am_tile/``
+and ``build/views/am_engine/``.
+
+===============  ==============================================================
+View             Contents
+===============  ==============================================================
+GDS              the merged layout, with the tiles and SRAMs filled in
+LEF              the abstract with pins, obstructions and supply pins
+Liberty          one file per corner (slow, typical, fast)
+Netlist          the final Verilog netlist
+SPEF             one file per corner
+SDC              one standalone file per mode (``func``, ``shift``)
+===============  ==============================================================
+
+The layout uses the kit's fakeram views for the 256x128 and 256x64 SRAMs and the 64x64
+register files. These have a typical timing view only, which is used at every corner
+with a 10% derate each way, so every timing and power figure that involves an SRAM or
+a register file is an estimate.
 
 Placement and pins
 ------------------
 
 The hit and APB pins are on the bottom edge and the track pins on the top edge, so the
 engine sits with its bottom edge towards the link receivers and its top edge towards the
-serializer. The chip's thermal and process monitor goes into the 50 x 50 um keep-out on
-the spine axis at mid-height (x 200 to 250, y 345 to 395 in the engine's coordinates),
-which is free of cells and of wires on M1 to M7. The monitor's own wiring must leave on
-M8 or M9.
+serializer. Every signal pin is on M5 and nearly all of them lie within the spine's
+width, x 224 to 257 um.
+
+=========================  =====  ======  ===========  ===================================
+Pins                       Count  Edge    Layer        x (um)
+=========================  =====  ======  ===========  ===================================
+``hit_data``               192    bottom  M5           224.940 to 255.468
+``hit_valid``              6      bottom  M5           234.060 to 238.188
+``hit_ready``              6      bottom  M5           234.540 to 238.860
+``clk``                    1      bottom  M5           239.340
+``rst_n``                  1      bottom  M5           234.444
+``apb_pclk``               1      bottom  M5           245.196
+``apb_presetn``            1      bottom  M5           245.100
+``apb_paddr[23:2]``        22     bottom  M5           247.788 to 251.916
+``apb_paddr[1:0]``         2      bottom  M5           2.028, 2.124
+``apb_pwdata``             32     bottom  M5           244.620 to 253.548
+``apb_prdata``             32     bottom  M5           245.292 to 249.708
+APB control                5      bottom  M5           247.692 to 253.644
+``scan_en``                1      bottom  M5           233.868
+``scan_in[7:0]``           8      bottom  M5           224.460 to 255.852
+``scan_in[8]``             1      bottom  M5           2.220
+``scan_in[9]``             1      bottom  M5           476.460
+``scan_out``               10     bottom  M5           224.076 to 256.332
+``track_data``             128    top     M5           230.892 to 248.268
+``track_valid``            1      top     M5           239.820
+``track_ready``            1      top     M5           239.916
+=========================  =====  ======  ===========  ===================================
+
+APB control is ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready`` and
+``apb_pslverr``. The pin placer put the three pins that stand apart near the corners.
+``apb_paddr[1:0]`` are not connected, because transfers are word aligned, and
+``scan_in[8]`` and ``scan_in[9]`` feed the top's own two chains.
+
+The chip's thermal and process monitor goes into the 50 x 50 um keep-out on the spine
+axis at mid-height, x 214.328 to 264.328 and y 359.48 to 409.48 in the engine's
+coordinates. It is free of cells and of wires on M1 to M7. Eight pairs of the
+engine's M8 supply straps and six of its M9 straps run across it, and the monitor's
+wiring must leave on M8 or M9 between them.
 
 Clocks and resets
 -----------------
 
-``clk`` enters on the bottom edge on the spine axis and ``apb_pclk`` near the APB pins.
-Port budgets count from the mean clock arrival at the port registers, so the chip's
-clock tree must deliver ``clk`` to the engine's clock pin with the latency that the
-engine's Liberty view states. Both resets are asynchronous and active low. ``rst_n``
-must stay low for at least 48 ``clk`` cycles and ``apb_presetn`` for at least 4
-``apb_pclk`` cycles.
+``clk`` enters on the bottom edge on the spine axis and ``apb_pclk`` next to the APB
+pins. Port budgets count from the mean clock arrival at the port registers, so the
+chip's clock tree must deliver ``clk`` to the engine's clock pin with the latency that
+the engine's Liberty view states. The insertion delays of the layout are:
+
+================================  =========================  ============  ============
+Clock tree                        Figure                     Slow (SS)     Fast (FF)
+================================  =========================  ============  ============
+Tile, ``clk`` pin to registers    mean (range)               201.9 ps      130.8 ps
+                                                             (193.5 to     (124.8 to
+                                                             212.5)        138.1)
+Engine, ``clk`` pin to top flops  mean (range)               520.9 ps      340.2 ps
+                                                             (488.3 to     (317.9 to
+                                                             536.6)        351.4)
+Engine, hit and track port        range                      518.2 to      333.8 to
+registers                                                    523.0 ps      348.8 ps
+================================  =========================  ============  ============
+
+The tile figures are of its final stage (155.9 ps at the typical corner). The engine
+figures are from the clock tree stage, before routing, and the top's tree reaches each
+tile's clock pin early by the tile's own insertion delay, about 207 ps at SS.
+
+Both resets are asynchronous and active low.
+
+===============  ========================  ===================================
+Reset            Clock                     Minimum low time
+===============  ========================  ===================================
+``rst_n``        ``clk``                   48 cycles (36 ns)
+``apb_presetn``  ``apb_pclk``              4 cycles
+===============  ========================  ===================================
+
+Port budgets
+------------
+
+The engine's constraints spend these parts of each period outside the block, counted
+from the mean clock arrival at the port registers. The chip must keep its own paths to
+and from the pins within them.
+
+========================  ==========  ======================  =====================
+Ports                     Direction   Outside (delay)         Clock
+========================  ==========  ======================  =====================
+Hit ports                 in and out  300 ps                  ``clk``, 740.7 ps
+Track ports               in and out  370 ps                  ``clk``
+APB ports                 in and out  5 ns                    ``apb_pclk``, 10 ns
+Scan ports, functional    in and out  300 ps, two cycles      ``clk`` (chains 0-8)
+Scan ports, shift mode    in and out  3 ns                    every clock at 10 ns
+Resets, assertion         in          740.7 ps max delay      none
+========================  ==========  ======================  =====================
 
 Power
 -----
 
-The engine's grid runs up to M9 and takes its supply from bumps on M9 on a 50 um grid.
-Each rail has nine bump columns (VSS from x 12.5 um, VDD from x 37.5 um, 50 um apart)
-and fifteen rows (y 25 to 725 um), and each bump lands on the middle one of three 2 um
-M9 straps, 6 um apart, that run the full height of the engine. M8 straps of 1.8 um run
-across, one every 6.25 um for each rail. The static drop budget is 3% per rail, of
-which 2.5% is spent at the top and 0.5% inside the tiles.
+The engine's grid runs up to M9 and takes its supply from bumps on M9 on a 50 um grid
+of fifteen rows (y 25 to 725 um).
+
+=====  ========  ===========================  =====
+Rail   Columns   x (um)                       Bumps
+=====  ========  ===========================  =====
+VDD    9         37.5 to 437.5, 50 apart      135
+VSS    10        12.5 to 462.5, 50 apart      150
+=====  ========  ===========================  =====
+
+Each bump lands on the middle one of three 2 um M9 straps, 6 um apart, that run the
+full height of the engine. M8 straps of 1.8 um run across, one pair every 6.25 um, and
+M7 straps of 0.544 um run every 10.8 um, which reach the tiles' M6 supply straps
+through vias. The static drop budget is 3% per rail, of which 2.5% is spent at the top
+and 0.5% inside the tiles. The last sign-off of the previous layout (tile 210.816 x 146.88 um)
+measured 1.58% on VDD and 1.99% on VSS at the top (engine-signoff-3) and 0.25% in the
+tile (tile-final-1). The figures of this layout are yet to be measured.
 
 The tile's LEF gives each of its M6 supply straps as pieces of about 5.4 um. A static
 drop analysis takes a block's current at the centres of its pin shapes, and the pieces
@@ -55,5 +157,24 @@ Scan
 The engine has ten chains. Chains 0 to 7 run through tiles 0 to 7, chain 8 holds the
 top's ``clk`` registers and chain 9 its ``apb_pclk`` registers. In shift mode every clock
 runs at 10 ns with ``scan_en`` at 1. ASAP7's scan flops have only an inverted output, so
-data leaves a chain inverted an odd or even number of times; the shift simulation
+data leaves a chain inverted an odd or even number of times, and the shift simulation
 states the polarity of each chain.
+
+Open items
+----------
+
+=================================  ==========================================================
+Item                               State
+=================================  ==========================================================
+Unconstrained ``apb_paddr[1:0]``   Their input buffers read nothing, so the flow's constraint
+                                   check lists them as unconstrained endpoints.
+M4.W.3 markers on the tile's       Sign-off draws the pins of only the level it judges. The
+register-file supply pins          tile's power vias onto the register files' M4 supply pins
+                                   take the pins' 0.096 um height, which M4.W.3 forbids for a
+                                   shape alone. The tile passes in its own run, where the pins
+                                   are drawn, and the engine run of the previous layout
+                                   (engine-signoff-2) had 2,145 such markers, each on a
+                                   register file's supply pin.
+Sign-off of this layout            IR drop, power and slacks of route-engine-6 are not yet
+                                   measured.
+=================================  ==========================================================

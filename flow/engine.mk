@@ -1,6 +1,6 @@
 # am_engine rules: synthesis with the tiles as black boxes, then the layout stages
 
-.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine gds-engine engine early-engine check-floorplan check-floorplan-fails clean-engine
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine gds-engine engine early-engine bus-report check-floorplan check-floorplan-fails clean-engine
 
 ENGINE_TOP_FILE ?= rtl/am_engine.sv
 ENGINE_RTL := rtl/am_pkg.sv $(filter-out rtl/am_pkg.sv rtl/am_engine.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -111,6 +111,13 @@ check-floorplan-fails:
 	  cat $(ENGINE_DIR)/check_floorplan_fails.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	else \
 	  cat $(ENGINE_DIR)/check_floorplan_fails.log; echo "check_floorplan.py failed the bad floorplan as it should"; fi
+
+# bus hops, station positions and pins of the finished layout (Bus plan and port budgets)
+bus-report: $(ENGINE_DIR)/reports/bus_report.txt
+
+$(ENGINE_DIR)/reports/bus_report.txt: $(ENGINE_DIR)/$(ENGINE_LAST_STAGE).odb flow/bus_report.py
+	python3 flow/bus_report.py --def $(ENGINE_DIR)/$(ENGINE_LAST_STAGE).def --tile-lef $(ENGINE_TILE_LEF) > $@.tmp
+	mv $@.tmp $@
 
 clean-engine:
 	rm -rf $(ENGINE_DIR) $(SYNTH_BUILD)/am_engine $(ENGINE_NETLIST)
