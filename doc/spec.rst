@@ -479,8 +479,8 @@ Engine size. Eight tiles of about 35,000 cells and a top of about 51,000 give ab
 
 Broadcast. A lane word leaves the ingress register in cycle t, S1 in t+1, and is in the
 input registers of tiles 0 to 3 in t+2 and of tiles 4 to 7 in t+3, against the limit of
-three cycles. The longest hop, from S2 in the band to the pins of tiles 6 and 7, is about
-300 um.
+three cycles. The longest hop, from S2 to the pins of tile 6, is 444 um in the routed
+layout and meets the period with about 125 ps to spare at SS.
 
 Stop. A tile that raises its stop in cycle t stops the ingress from cycle t+3 on. The
 words issued up to then, together with those in the stations, are at most 8, which the
