@@ -119,31 +119,76 @@ final-check-tile: $(TILE_DIR)/$(TILE_LAST_STAGE).odb flow/common/final_check.tcl
 	  --drc $(TILE_DIR)/reports/$(TILE_LAST_STAGE)_drc.rpt
 
 # continuous integration: the README's test command
+#
+# The parts run side by side, each at its own thread count, so that together they stay
+# within the machine's 15 cores: the layout lane at 8, the engine's bench groups at 4,
+# the tile's at 2 and the model tests at 1. Later parts take the cores that the
+# finished ones leave (early sign-off at 1, the cross-level checks at 2 each).
 SIGNOFF_CI := $(BUILD)/signoff/ci
-CI_CORES ?= 4
+CI_LOGS := $(BUILD)/ci
+CI_PARTS_JOBS := 8
+CI_FLOW_THREADS := 8
+CI_BENCH_GROUPS := lock,design,bench,mutants,coverage
+CI_BENCH_TILE_CORES ?= 2
+CI_BENCH_ENGINE_CORES ?= 4
+CI_EARLY_CORES ?= 1
+CI_CHECK_THREADS ?= 2
+CI_FLOW_FLAGS = -j1 THREADS=$(CI_FLOW_THREADS)
+CI_CHECK_FLAGS = -j1 FLAT_THREADS=$(CI_CHECK_THREADS) SIM_THREADS=$(CI_CHECK_THREADS) EQUIV_THREADS=$(CI_CHECK_THREADS)
+
+# $(1) part, $(2) its commands. The output goes to the part's log, which is printed
+# when the part ends, so that parts running together don't mix their lines.
+define ci_part
+	@echo "start $(1)"
+	@mkdir -p $(CI_LOGS); start=$$(date +%s); { $(2); } > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+	  cat $(CI_LOGS)/$(1).log; seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then echo "PASS  $(1) in $$seconds s"; \
+	  else echo "FAIL  $(1) after $$seconds s (exit $$status, log $(CI_LOGS)/$(1).log)"; exit 1; fi
+endef
+
+# Every lane's make is given its own job count, so make warns that it resets the job
+# server there; that is intended, because the thread counts above assume one recipe at
+# a time in each lane.
+ci:
+	$(MAKE) -j $(CI_PARTS_JOBS) --keep-going --output-sync=line --no-print-directory ci-model ci-bench ci-tile ci-engine ci-checks
 
 ci-model:
-	python3 -m pytest -q model
+	$(call ci_part,model,python3 -m pytest -q model)
 
-ci-bench:
-	signoff run signoff/am_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_CI)/am_tile
-	signoff run signoff/am_engine.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_CI)/am_engine
+# bench, mutant and coverage groups of both levels
+ci-bench: ci-bench-tile ci-bench-engine
+ci-bench-tile:
+	$(call ci_part,bench-tile,signoff run signoff/am_tile.toml --only $(CI_BENCH_GROUPS) \
+	  -j $(CI_BENCH_TILE_CORES) --out $(SIGNOFF_CI)/am_tile)
+ci-bench-engine:
+	$(call ci_part,bench-engine,signoff run signoff/am_engine.toml --only $(CI_BENCH_GROUPS) \
+	  -j $(CI_BENCH_ENGINE_CORES) --out $(SIGNOFF_CI)/am_engine)
 
-ci-tile:
-	$(MAKE) route-tile views-tile gds-tile
-	$(MAKE) final-check-tile
-	signoff run signoff/am_tile.toml --early $(TILE_DIR)/3_place.def --out $(SIGNOFF_CI)/am_tile.early
+# tile layout and views, then its early sign-off beside the engine's flow
+ci-tile: ci-tile-flow ci-tile-early
+ci-tile-flow:
+	$(call ci_part,tile-flow,$(MAKE) $(CI_FLOW_FLAGS) route-tile views-tile gds-tile && $(MAKE) $(CI_FLOW_FLAGS) final-check-tile)
+ci-tile-early: ci-tile-flow
+	$(call ci_part,tile-early,signoff run signoff/am_tile.toml --early $(TILE_DIR)/3_place.def \
+	  -j $(CI_EARLY_CORES) --out $(SIGNOFF_CI)/am_tile.early)
 
-ci-engine: ci-tile
-	$(MAKE) engine
-	$(MAKE) final-check-engine
-	signoff run signoff/am_engine.toml --early $(ENGINE_DIR)/3_place.def --out $(SIGNOFF_CI)/am_engine.early
-	$(MAKE) check-floorplan check-floorplan-fails check-flow-fails
+# engine layout on the tile's views, then its early sign-off beside the cross-level checks
+ci-engine: ci-engine-flow ci-engine-early
+ci-engine-flow: ci-tile-flow
+	$(call ci_part,engine-flow,$(MAKE) $(CI_FLOW_FLAGS) engine && $(MAKE) $(CI_FLOW_FLAGS) final-check-engine && \
+	  $(MAKE) $(CI_FLOW_FLAGS) check-floorplan check-floorplan-fails check-flow-fails)
+ci-engine-early: ci-engine-flow
+	$(call ci_part,engine-early,signoff run signoff/am_engine.toml --early $(ENGINE_DIR)/3_place.def \
+	  -j $(CI_EARLY_CORES) --out $(SIGNOFF_CI)/am_engine.early)
 
-# checks across the levels on the final layouts, and the tile's equivalence
-ci-checks: ci-engine
-	$(MAKE) checks checks-fails
-	$(MAKE) equiv-tile equiv-tile-fails
+# checks across the levels on the final layouts, and each level's equivalence
+ci-checks: ci-flat ci-equiv-tile ci-equiv-engine
+ci-flat: ci-engine-flow
+	$(call ci_part,flat,$(MAKE) $(CI_CHECK_FLAGS) checks && $(MAKE) $(CI_CHECK_FLAGS) checks-fails)
+ci-equiv-tile: ci-engine-flow
+	$(call ci_part,equiv-tile,$(MAKE) $(CI_CHECK_FLAGS) equiv-tile && $(MAKE) $(CI_CHECK_FLAGS) equiv-tile-fails)
+ci-equiv-engine: ci-engine-flow
+	$(call ci_part,equiv-engine,$(MAKE) $(CI_CHECK_FLAGS) equiv-engine && $(MAKE) $(CI_CHECK_FLAGS) equiv-engine-fails)
 
 # the flow check must see a bad report fail
 check-flow-fails:
@@ -151,8 +196,6 @@ check-flow-fails:
 	  --drc tests/cases/flow_check_bad.drc --pending /dev/null; then \
 	  echo "check_flow.py passed a bad report"; exit 1; \
 	else echo "check_flow.py failed the bad report as it should"; fi
-
-ci: ci-model ci-bench ci-engine ci-checks
 
 include flow/engine.mk
 
@@ -167,10 +210,54 @@ final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_ch
 	python3 flow/check_flow.py --design am_engine --log $(ENGINE_DIR)/logs/final_check.log \
 	  $(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),--placed-only,--drc $(ENGINE_DIR)/reports/$(ENGINE_CHECK_STAGE)_drc.rpt)
 
-.PHONY: final-check-tile final-check-engine ci ci-model ci-bench ci-tile ci-engine ci-checks check-flow-fails
+.PHONY: final-check-tile final-check-engine check-flow-fails ci ci-model ci-bench ci-bench-tile ci-bench-engine ci-tile \
+  ci-tile-flow ci-tile-early ci-engine ci-engine-flow ci-engine-early ci-checks ci-flat ci-equiv-tile ci-equiv-engine
 
 include flow/checks.mk
+include flow/views.mk
 include tools/equivalence.mk
+
+# Whole sign-off: both levels built to GDS, the sign-off command on each, then the
+# project's own checks on the final layouts. Once the build has passed, every part runs
+# even after one has failed, and the target fails if any did. Only SIGNOFF PASS counts:
+# the command exits 0 on OPEN as well, so its verdict is read from the run's report.json.
+SIGNOFF_CORES ?= 10
+SIGNOFF_CHECK_VARS = THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 \
+  SIM_TILE_NETLIST=$(TILE_DIR)/$(TILE_LAST_STAGE).v ENGINE_SCAN_STAGE=$(ENGINE_LAST_STAGE)
+SIGNOFF_PARTS := final-check-tile final-check-engine check-floorplan checks scan-tile scan-engine \
+  xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist signoff-tile signoff-engine abstract-markers
+
+# $(1) level: prints the verdict of its last whole run, or nothing
+signoff_verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+  $(BUILD)/signoff/$(1)/report.json 2>/dev/null
+
+define signoff_level
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1); status=$$?; \
+	  verdict=$$($(call signoff_verdict,$(1))); \
+	  echo "$(1): sign-off exit $$status, verdict $${verdict:-missing}"; \
+	  test $$status -eq 0 && test "$$verdict" = PASS
+endef
+signoff-tile:
+	$(call signoff_level,am_tile)
+signoff-engine:
+	$(call signoff_level,am_engine)
+
+# The whole runs go one after the other, as each takes most of the machine's memory.
+signoff:
+	$(MAKE) -j1 THREADS=8 tile && $(MAKE) -j1 THREADS=8 engine
+	@failed=; for part in $(SIGNOFF_PARTS); do \
+	  echo "== $$part"; \
+	  $(MAKE) -j1 --no-print-directory $(SIGNOFF_CHECK_VARS) $$part || failed="$$failed $$part"; \
+	done; \
+	echo "== summary"; \
+	for part in $(SIGNOFF_PARTS); do \
+	  case " $$failed " in *" $$part "*) result=FAIL;; *) result=pass;; esac; \
+	  printf '%-24s %s\n' $$part $$result; done; \
+	for level in am_tile am_engine; do \
+	  verdict=$$($(call signoff_verdict,$$level)); echo "$$level sign-off verdict: $${verdict:-missing}"; done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+.PHONY: signoff signoff-tile signoff-engine
 
 # layout pictures committed under runs/ (the README shows the tile's)
 PICTURE_RESOLUTION ?= 0.3
