@@ -101,6 +101,18 @@ engine-signoff-3    am_engine      sign-off    +22.4   0        +13.4   -       
                                                                                                            ir 1.58%/1.99%, drc M4.W.3 as ``tool:``
 engine-mutants-4    am_engine      mutants     -       -        -       -         -                        bench and mutants at b6064ca: 101 caught,
                                                                                                            5 of 52 survive
+tile-flow-7         am_tile        placement   +71.2   0        -6.1    -         -      59.6% util.       `resize.rst`_, 224.64 x 155.52 um, at f02eaca
+tile-flow-7         am_tile        clock tree  +47.2   0        +6.1    -         -
+tile-flow-7         am_tile        global rt.  +47.0   0        +5.1    0         -
+tile-flow-7         am_tile        ECO         +48.1   0        +12.5   -         0      60.3% util.       extracted, final flow check
+tile-signoff-4      am_tile        sign-off    +56.8   0        +12.3   -         0                        whole run on tile-flow-7: SIGNOFF PASS,
+                                                                                                           ir 0.31%, die area goal met
+route-engine-6      am_engine      clock tree  +3.2    0        +6.7    -         -                        `resize.rst`_, at ab2dbab
+route-engine-6      am_engine      global rt.  -2.1    -0.01    +8.5    0         -
+route-engine-6      am_engine      ECO         +3.1    0        +12.8   -         0                        extracted, final flow check; port
+                                                                                                           buffer of track_ready restored
+flat-7              both levels    flat        +18.9   0        +12.5   -         -                        route-engine-6, tile-flow-7; tiles
+                                                                                                           within 14.6 ps, ``flat_timing.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
@@ -108,3 +120,4 @@ engine-mutants-4    am_engine      mutants     -       -        -       -       
 .. _engine_placement.rst: engine_placement.rst
 .. _tile_signoff.rst: tile_signoff.rst
 .. _engine_signoff.rst: engine_signoff.rst
+.. _resize.rst: resize.rst
