@@ -113,6 +113,8 @@ route-engine-6      am_engine      ECO         +3.1    0        +12.8   -       
                                                                                                            buffer of track_ready restored
 flat-7              both levels    flat        +18.9   0        +12.5   -         -                        route-engine-6, tile-flow-7; tiles
                                                                                                            within 14.6 ps, ``flat_timing.txt``
+survivors-1         both levels    equiv.      -       -        -       -         -                        `survivors.rst`_: none of the seven
+                                                                                                           survivors proved or killed
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
@@ -121,3 +123,4 @@ flat-7              both levels    flat        +18.9   0        +12.5   -       
 .. _tile_signoff.rst: tile_signoff.rst
 .. _engine_signoff.rst: engine_signoff.rst
 .. _resize.rst: resize.rst
+.. _survivors.rst: survivors.rst

@@ -1,0 +1,56 @@
+Mutant survivors
+================
+
+Sign-off's mutant groups leave five survivors at the top (engine-mutants-4) and two in
+the tile (tile-bench-2). We tried to settle each one by a new test or by an equivalence
+run of the mutated RTL against the unmutated RTL (``make survivor-N``, see
+``tools/README.rst``). Both sides of such a run hold a stretcher that keeps every core
+reset low for 48 cycles, the minimum of the specification, and the run starts from a
+48-cycle reset. Without the stretcher the checker is free to pulse ``rst_n`` for one
+cycle after the first reset, and survivor 108 then shows a difference in frame 108,
+which is the one-cycle reset that the earlier bank-level bench had found.
+
+None of the seven is killed or proved yet. Every one stays argued only, with the
+arguments kept in the README.
+
+========  ==========  =====================================================  ==================
+Survivor  Level       Run                                                    Outcome
+========  ==========  =====================================================  ==================
+108       top (tile)  ``make survivor-108``, checked in the tile: exit 2     argued only
+                      after 769 s (search budget used up), 13 min on 4
+                      threads
+5         tile        ``make survivor-5 SURVIVOR_WALL_S=300``: exit 1 in     argued only, not
+                      25 s, the bitmap read address of bank 1 differs in     equivalent
+                      frame 322
+15        top         ``make survivor-15 SURVIVOR_WALL_S=600``, tiles as     argued only
+                      boxes: exit 2 after 541 s (search budget used up),
+                      9.5 min on 4 threads
+7         tile        none: the mutant sits on a memory's pin, which the     argued only
+                      checker compares as a box
+29        top         none, as for 7 (the clock pin of a register file)      argued only
+93        top         none: it shows only for tags 8,192 apart, which the    argued only
+                      specification excludes and the checker cannot
+105       top         none: it needs a bank 65,520 events ahead of the       argued only
+                      oldest, which the README argues the engine never
+                      allows, but the tile's ports alone do
+========  ==========  =====================================================  ==================
+
+Survivor 5 is a real difference at the tile's ports. With the round-robin pointer of
+bank 1 reset to skip layer 0, the first updates after reset are granted in another order,
+and when all six layers hit one pattern the road's mask names the first five updated
+layers. The bench accepts any five of the expected layers, as the interface leaves the
+choice free, so no test within the specification kills it.
+
+For survivors 108 and 15 the checker found no difference under the 48-cycle reset but
+could not close the proof within the budget, so neither counts as proved. In both, the
+search for a relation between the two sides ran out of its share of the budget at the
+mutated register (``modify_valid`` of bank 0, ``ready`` of layer 5). The checker's last
+lines stand in ``tools/survivors.log``. A longer budget (``SURVIVOR_WALL_S``) was not
+tried.
+
+The check of a mutant that inverts bank 0's road parity ends as it should
+(``make survivors-fails``, exit 1 in 57 s).
+
+Left unchecked: the stretcher and the lowering to gate cells are part of both sides, so
+a fault in either would hide from the check, and the memory boxes let the checker pick
+any read data, which can only add differences.
