@@ -115,6 +115,10 @@ flat-7              both levels    flat        +18.9   0        +12.5   -       
                                                                                                            within 14.6 ps, ``flat_timing.txt``
 survivors-1         both levels    equiv.      -       -        -       -         -                        `survivors.rst`_: none of the seven
                                                                                                            survivors proved or killed
+ci-3                both levels    CI          -       -        -       -         -                        clean clone at 91cf543, empty HOME:
+                                                                                                           pass in 30 m 47 s, ``ci/ci_3.txt``
+scan-noise-1        both levels    bench       -       -        -       -         -                        bench groups with random scan_in and
+                                                                                                           scan_en low: pass (tile 13, engine 12)
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
