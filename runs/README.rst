@@ -119,6 +119,12 @@ ci-3                both levels    CI          -       -        -       -       
                                                                                                            pass in 30 m 47 s, ``ci/ci_3.txt``
 scan-noise-1        both levels    bench       -       -        -       -         -                        bench groups with random scan_in and
                                                                                                            scan_en low: pass (tile 13, engine 12)
+engine-signoff-5    am_engine      sign-off    +24.4   0        +12.3   -         open                     whole run on route-engine-6: FAIL on
+                                                                                                           levels alone (tile run of the old GDS
+                                                                                                           in the default folder), drc open on
+                                                                                                           the tool: row (2,623 M4.W.3, all on
+                                                                                                           register-file pins), ir 1.32%/1.53%
+tile-release-1      am_tile        sign-off    +56.8   0        +12.3   -         0                        --release on tile-flow-7: SIGNOFF PASS
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
