@@ -59,7 +59,9 @@ set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
 # The chain ports are only shifted in the shift mode. Here they carry nothing that
 # is captured or strobed, and the wires to the upper tiles run 600 um, so setup
-# gets two periods and hold stays at the same edge.
+# gets two periods and hold stays at the same edge. Every functional bench run
+# drives new random values on all scan_in bits each cycle with scan_en low, and
+# matches the model (run scan-noise-1, the bench groups of both levels).
 set_multicycle_path -setup 2 -from $core_scan_inputs
 set_multicycle_path -hold 1 -from $core_scan_inputs
 set_multicycle_path -setup 2 -to $core_scan_outputs

@@ -60,6 +60,8 @@ module am_engine_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic [8:0]   scan_core_in = '0;
+  logic         scan_apb_in = 1'b0;
   logic [9:0]   scan_out;
 
   // The inputs reach the engine a little after the clock edges. Driven on an edge
@@ -76,6 +78,7 @@ module am_engine_tb;
   logic         dut_apb_pwrite;
   logic [23:0]  dut_apb_paddr;
   logic [31:0]  dut_apb_pwdata;
+  logic [9:0]   dut_scan_in;
 
   assign #(INPUT_DELAY_NS) dut_rst_n = rst_n;
   assign #(INPUT_DELAY_NS) dut_hit_valid = hit_valid;
@@ -87,6 +90,7 @@ module am_engine_tb;
   assign #(INPUT_DELAY_NS) dut_apb_pwrite = apb_pwrite;
   assign #(INPUT_DELAY_NS) dut_apb_paddr = apb_paddr;
   assign #(INPUT_DELAY_NS) dut_apb_pwdata = apb_pwdata;
+  assign #(INPUT_DELAY_NS) dut_scan_in = {scan_apb_in, scan_core_in};
 
   am_engine dut (
     .clk         (clk),
@@ -108,7 +112,7 @@ module am_engine_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .scan_in     (10'd0),
+    .scan_in     (dut_scan_in),
     .scan_out    (scan_out)
   );
 
@@ -154,6 +158,8 @@ module am_engine_tb;
   // bench random numbers, one stream per clock domain so both simulators agree
   logic [31:0] core_random = 32'h2545_F491;
   logic [31:0] apb_random = 32'h9E37_79B9;
+  logic [31:0] scan_core_random = 32'h6A09_E667;
+  logic [31:0] scan_apb_random = 32'hBB67_AE85;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] value;
@@ -327,6 +333,23 @@ module am_engine_tb;
     end else begin
       core_reset_acted <= 1'b0;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scan input noise. The functional mode's timing treats the chain inputs as
+  // quiet because scan_en is held low, so every run drives new random bits on
+  // them each cycle of their own clock (chains 0 to 8 on clk, chain 9 on
+  // apb_pclk) with the enable low: a capture of any of them misses the model.
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    scan_core_random = xorshift(scan_core_random);
+    scan_core_in <= scan_core_random[8:0];
+  end
+
+  always @(posedge apb_pclk) begin
+    scan_apb_random = xorshift(scan_apb_random);
+    scan_apb_in <= scan_apb_random[0];
   end
 
   // ---------------------------------------------------------------------------
@@ -1494,6 +1517,8 @@ module am_engine_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       core_random = core_random ^ seed;
       apb_random = apb_random ^ (seed * 7919);
+      scan_core_random = scan_core_random ^ (seed * 104729);
+      scan_apb_random = scan_apb_random ^ (seed * 1299709);
     end
     case (test_name)
       "workload": case_name = "engine_nominal";

@@ -44,6 +44,7 @@ module am_tile_tb;
   logic [31:0] cfg_wdata = '0;
   logic        cfg_rvalid;
   logic [31:0] cfg_rdata;
+  logic        scan_in = 1'b0;
   logic        scan_out;
 
   // The inputs reach the tile a little after the clock edge. Driven on the edge
@@ -57,6 +58,7 @@ module am_tile_tb;
   logic        dut_cfg_write;
   logic [13:0] dut_cfg_addr;
   logic [31:0] dut_cfg_wdata;
+  logic        dut_scan_in;
 
   assign #(INPUT_DELAY_NS) dut_rst_n = rst_n;
   assign #(INPUT_DELAY_NS) dut_bc_lane = bc_lane;
@@ -65,6 +67,7 @@ module am_tile_tb;
   assign #(INPUT_DELAY_NS) dut_cfg_write = cfg_write;
   assign #(INPUT_DELAY_NS) dut_cfg_addr = cfg_addr;
   assign #(INPUT_DELAY_NS) dut_cfg_wdata = cfg_wdata;
+  assign #(INPUT_DELAY_NS) dut_scan_in = scan_in;
 
   am_tile dut (
     .clk             (clk),
@@ -85,7 +88,7 @@ module am_tile_tb;
     .cfg_rvalid      (cfg_rvalid),
     .cfg_rdata       (cfg_rdata),
     .scan_en         (1'b0),
-    .scan_in         (1'b0),
+    .scan_in         (dut_scan_in),
     .scan_out        (scan_out)
   );
 
@@ -139,6 +142,7 @@ module am_tile_tb;
 
   logic [31:0] lane_random = 32'h2545_F491;
   logic [31:0] road_random = 32'h9E37_79B9;
+  logic [31:0] scan_random = 32'h6A09_E667;
 
   // case data
   logic [31:0] meta [0:15];
@@ -390,6 +394,14 @@ module am_tile_tb;
     if (outputs_valid && !reset_acted && $isunknown({bc_stop, road_valid, cfg_rvalid})) begin
       fail("control output unknown after reset");
     end
+  end
+
+  // Scan input noise. The functional mode holds scan_en low, so nothing may capture
+  // scan_in there. The bench drives a new random bit on every clock with the enable
+  // low, and a netlist whose flops captured it would miss the model.
+  always @(posedge clk) begin
+    scan_random = xorshift(scan_random);
+    scan_in <= scan_random[0];
   end
 
   // ---------------------------------------------------------------------------
@@ -904,6 +916,7 @@ module am_tile_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       lane_random = lane_random ^ seed;
       road_random = road_random ^ (seed * 7919);
+      scan_random = scan_random ^ (seed * 104729);
     end
     foreach (event_updates[i]) begin
       event_updates[i] = 0;
