@@ -125,6 +125,9 @@ engine-signoff-5    am_engine      sign-off    +24.4   0        +12.3   -       
                                                                                                            the tool: row (2,623 M4.W.3, all on
                                                                                                            register-file pins), ir 1.32%/1.53%
 tile-release-1      am_tile        sign-off    +56.8   0        +12.3   -         0                        --release on tile-flow-7: SIGNOFF PASS
+engine-levels-5     am_engine      sign-off    -       -        -       -         -                        --only levels,power,goals with
+                                                                                                           tile-release-1 in place: levels pass,
+                                                                                                           969 mW; goals not judged (partial)
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -56,4 +56,11 @@ Tiles from the top's mean     within 16.6 ps        within 14.6 ps
 Longest broadcast hop         about 300 um          444 um (S2 to tile 6)
 ============================  ====================  ====================
 
-The engine's whole sign-off on this layout is engine-signoff-5 (see runs/README.rst).
+The engine's whole sign-off on this layout (engine-signoff-5) passed 27 groups: slack
+(setup +24.4 ps, hold +12.3 ps), electrical, the static drop (1.32% on VDD, 1.53% on
+VSS, down from 1.58% and 1.99% on the smaller engine, where the power density was
+higher and the tenth VSS bump column was missing), and the die area goal. drc stayed
+open on its ``tool:`` row with 2,623 M4.W.3 markers, every one on a register file's
+supply pin, and levels failed because the tile's run of the old GDS still stood in
+sign-off's default folder for it. With the tile's release run there, levels passes
+(engine-levels-5).
