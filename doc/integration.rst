@@ -142,8 +142,8 @@ Each bump lands on the middle one of three 2 um M9 straps, 6 um apart, that run 
 full height of the engine. M8 straps of 1.8 um run across, one pair every 6.25 um, and
 M7 straps of 0.544 um run every 10.8 um, which reach the tiles' M6 supply straps
 through vias. The static drop budget is 3% per rail, of which 2.5% is spent at the top
-and 0.5% inside the tiles. Sign-off on this layout measured 1.32% on VDD and 1.53% on VSS at the top
-(engine-signoff-5) and 0.31% in the tile (tile-signoff-4). These rest on the SRAM and
+and 0.5% inside the tiles. Sign-off on this layout measured 1.57% on VDD and 2.05% on VSS at the top
+(engine-signoff-6) and 0.31% in the tile (tile-signoff-4). These rest on the SRAM and
 register-file power that the kit's views state, so they are estimates.
 
 The tile's LEF gives each of its M6 supply straps as pieces of about 5.4 um. A static
@@ -173,7 +173,7 @@ register-file supply pins          tile's power vias onto the register files' M4
                                    take the pins' 0.096 um height, which M4.W.3 forbids for a
                                    shape alone. The tile passes in its own run, where the pins
                                    are drawn, and the engine run
-                                   (engine-signoff-5) had 2,623 such markers, each on a
+                                   (engine-signoff-6) had 2,623 such markers, each on a
                                    register file's supply pin.
 Mutant survivors                   Seven survivors (5, 7 in the tile; 15, 29, 93, 105, 108
                                    at the top) are neither killed nor proved; 5 differs in

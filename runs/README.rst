@@ -128,6 +128,9 @@ tile-release-1      am_tile        sign-off    +56.8   0        +12.3   -       
 engine-levels-5     am_engine      sign-off    -       -        -       -         -                        --only levels,power,goals with
                                                                                                            tile-release-1 in place: levels pass,
                                                                                                            969 mW; goals not judged (partial)
+engine-signoff-6    am_engine      sign-off    +24.4   0        +12.3   -         open                     whole run on route-engine-6 at e95de05:
+                                                                                                           SIGNOFF OPEN on the drc tool: row
+                                                                                                           alone, 28 pass, ir 1.57%/2.05%, 969 mW
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

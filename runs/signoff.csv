@@ -10,7 +10,7 @@ am_engine,hold_slack_ns,0.012306
 am_engine,max_delays_ns,0.7407
 am_engine,multicycles,3
 am_engine,period_ns,0.7407
-am_engine,power_mw,100.892
+am_engine,power_mw,969.065
 am_engine,setup_slack_ns,0.024441
 am_engine,synth_cells,58888
 am_engine,timed_endpoints,63402
