@@ -222,10 +222,13 @@ include tools/survivors.mk
 # project's own checks on the final layouts. Once the build has passed, every part runs
 # even after one has failed, and the target fails if any did. Only SIGNOFF PASS counts:
 # the command exits 0 on OPEN as well, so its verdict is read from the run's report.json.
+# RELEASE=1 makes both runs release runs (signoff run --release), in which nothing may
+# stay open, so that a pending row fails the level.
 SIGNOFF_CORES ?= 10
+RELEASE ?=
 SIGNOFF_CHECK_VARS = THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 \
   SIM_TILE_NETLIST=$(TILE_DIR)/$(TILE_LAST_STAGE).v ENGINE_SCAN_STAGE=$(ENGINE_LAST_STAGE)
-SIGNOFF_PARTS := final-check-tile final-check-engine check-floorplan checks scan-tile scan-engine \
+SIGNOFF_PARTS := final-check-tile final-check-engine check-floorplan checks views views-sdc-check scan-tile scan-engine \
   xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist signoff-tile signoff-engine abstract-markers
 
 # $(1) level: prints the verdict of its last whole run, or nothing
@@ -233,7 +236,7 @@ signoff_verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]
   $(BUILD)/signoff/$(1)/report.json 2>/dev/null
 
 define signoff_level
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1); status=$$?; \
+	signoff run signoff/$(1).toml $(if $(RELEASE),--release) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1); status=$$?; \
 	  verdict=$$($(call signoff_verdict,$(1))); \
 	  echo "$(1): sign-off exit $$status, verdict $${verdict:-missing}"; \
 	  test $$status -eq 0 && test "$$verdict" = PASS
