@@ -10,6 +10,11 @@ SURVIVOR_DIR = $(abspath $(shell readlink -f $(BUILD)))/checks/survivors
 SURVIVOR_WALL_S ?= 900
 SURVIVOR_THREADS ?= 4
 SURVIVOR_RESET_CYCLES := 48
+# SURVIVOR_UNSET=coupled powers up the registers without a reset alike on both sides, as
+# one chip would with and without the mutant. SURVIVOR_SEARCH_S sets the share of the
+# budget that the search for a relation between the two sides may take.
+SURVIVOR_UNSET ?=
+SURVIVOR_SEARCH_S ?=
 # Survivors with a check of their own. Only exit 0 proves one, so the target fails while
 # any of them stays undecided or differs.
 SURVIVORS_CHECKED := 108 15 5
@@ -37,7 +42,8 @@ survivor_run = rm -rf $(2) && mkdir -p $(2)/in && \
     -e "s|@CYCLES@|$(SURVIVOR_RESET_CYCLES)|" -e "s|@THREADS@|$(SURVIVOR_THREADS)|" \
     -e "s|@WALL@|$(SURVIVOR_WALL_S)|" tools/survivor_job.yaml > $(2)/job.yaml && \
   if [ $$top = am_engine ]; then echo "control_rule: off" >> $(2)/job.yaml; fi && \
-  { cd $(2) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -4 run.log; \
+  $(if $(SURVIVOR_UNSET),echo "unset_registers: $(SURVIVOR_UNSET)" >> $(2)/job.yaml &&) \
+  { cd $(2) && $(if $(SURVIVOR_SEARCH_S),EQCHECK_SEARCH_S=$(SURVIVOR_SEARCH_S)) $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -4 run.log; \
     echo "survivor $(1): equivalence exit $$status (0 equivalent, 1 not, 2 no answer, 3-5 refused or not run)"; exit $$status; }
 
 survivor-%:
