@@ -115,6 +115,8 @@ flat-7              both levels    flat        +18.9   0        +12.5   -       
                                                                                                            within 14.6 ps, ``flat_timing.txt``
 survivors-1         both levels    equiv.      -       -        -       -         -                        `survivors.rst`_: none of the seven
                                                                                                            survivors proved or killed
+survivors-2         both levels    equiv.      -       -        -       -         -                        `survivors.rst`_: 108 and 15 at one hour,
+                                                                                                           also with coupled power-up: undecided
 ci-3                both levels    CI          -       -        -       -         -                        clean clone at 91cf543, empty HOME:
                                                                                                            pass in 30 m 47 s, ``ci/ci_3.txt``
 scan-noise-1        both levels    bench       -       -        -       -         -                        bench groups with random scan_in and

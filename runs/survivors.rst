@@ -18,13 +18,14 @@ Survivor  Level       Run                                                    Out
 ========  ==========  =====================================================  ==================
 108       top (tile)  ``make survivor-108``, checked in the tile: exit 2     argued only
                       after 769 s (search budget used up), 13 min on 4
-                      threads
+                      threads; survivors-2: exit 2 again at one hour
 5         tile        ``make survivor-5 SURVIVOR_WALL_S=300``: exit 1 in     argued only, not
                       25 s, the bitmap read address of bank 1 differs in     equivalent
                       frame 322
 15        top         ``make survivor-15 SURVIVOR_WALL_S=600``, tiles as     argued only
                       boxes: exit 2 after 541 s (search budget used up),
-                      9.5 min on 4 threads
+                      9.5 min on 4 threads; survivors-2: exit 2 again
+                      at one hour
 7         tile        none: the mutant sits on a memory's pin, which the     argued only
                       checker compares as a box
 29        top         none, as for 7 (the clock pin of a register file)      argued only
@@ -44,9 +45,18 @@ choice free, so no test within the specification kills it.
 For survivors 108 and 15 the checker found no difference under the 48-cycle reset but
 could not close the proof within the budget, so neither counts as proved. In both, the
 search for a relation between the two sides ran out of its share of the budget at the
-mutated register (``modify_valid`` of bank 0, ``ready`` of layer 5). The checker's last
-lines stand in ``tools/survivors.log``. A longer budget (``SURVIVOR_WALL_S``) was not
-tried.
+mutated register (``modify_valid`` of bank 0, ``ready`` of layer 5).
+
+Run survivors-2 (sources at ``3fd62ab``) gave both an hour on 2 threads each. With
+``SURVIVOR_WALL_S=3600`` alone the search again ran out of its share, at 1,411 s (108)
+and 1,339 s (15). A second pair added ``SURVIVOR_UNSET=coupled``, so that registers
+without a reset power up alike on both sides, as on one chip with and without the
+mutant, and ``SURVIVOR_SEARCH_S=3000``. Survivor 108's search then ran out at 3,409 s,
+still at ``modify_valid``, with 1,984 registers of the reference left unrelated, and
+survivor 15 ran out of the whole hour. Both stay argued only. The second pair was run
+from the first pair's folders with those two lines added to the job by hand; the make
+variables of the same names, added afterwards, write the same job. The checker's last
+lines stand in ``tools/survivors.log``.
 
 The check of a mutant that inverts bank 0's road parity ends as it should
 (``make survivors-fails``, exit 1 in 57 s).
