@@ -172,10 +172,12 @@ M4.W.3 markers on the tile's       Sign-off draws the pins of only the level it 
 register-file supply pins          tile's power vias onto the register files' M4 supply pins
                                    take the pins' 0.096 um height, which M4.W.3 forbids for a
                                    shape alone. The tile passes in its own run, where the pins
-                                   are drawn, and the engine run
-                                   (engine-signoff-6) had 2,623 such markers, each on a
-                                   register file's supply pin.
+                                   are drawn. The engine's ordinary and release runs
+                                   (engine-signoff-6, engine-release-1) each had 2,623
+                                   such markers, each on a register file's supply pin,
+                                   so the engine's release run fails on this row alone.
 Mutant survivors                   Seven survivors (5, 7 in the tile; 15, 29, 93, 105, 108
                                    at the top) are neither killed nor proved; 5 differs in
-                                   a choice the interface leaves free.
+                                   a choice the interface leaves free, and 108 and 15 stay
+                                   undecided after an hour each (survivors-2).
 =================================  ==========================================================

@@ -115,8 +115,6 @@ flat-7              both levels    flat        +18.9   0        +12.5   -       
                                                                                                            within 14.6 ps, ``flat_timing.txt``
 survivors-1         both levels    equiv.      -       -        -       -         -                        `survivors.rst`_: none of the seven
                                                                                                            survivors proved or killed
-survivors-2         both levels    equiv.      -       -        -       -         -                        `survivors.rst`_: 108 and 15 at one hour,
-                                                                                                           also with coupled power-up: undecided
 ci-3                both levels    CI          -       -        -       -         -                        clean clone at 91cf543, empty HOME:
                                                                                                            pass in 30 m 47 s, ``ci/ci_3.txt``
 scan-noise-1        both levels    bench       -       -        -       -         -                        bench groups with random scan_in and
@@ -133,6 +131,17 @@ engine-levels-5     am_engine      sign-off    -       -        -       -       
 engine-signoff-6    am_engine      sign-off    +24.4   0        +12.3   -         open                     whole run on route-engine-6 at e95de05:
                                                                                                            SIGNOFF OPEN on the drc tool: row
                                                                                                            alone, 28 pass, ir 1.57%/2.05%, 969 mW
+survivors-2         both levels    equiv.      -       -        -       -         -                        `survivors.rst`_: 108 and 15 at one hour,
+                                                                                                           also with coupled power-up: undecided
+signoff-clone-1     both levels    make        -       -        -       -         -                        `release.rst`_: make signoff RELEASE=1
+                                                                                                           on a clean clone of 3fd62ab, empty
+                                                                                                           HOME: 2 h 18 min, every part passes
+                                                                                                           but the engine's release run
+tile-release-2      am_tile        sign-off    +56.8   0        +12.3   -         0                        --release in signoff-clone-1:
+                                                                                                           SIGNOFF PASS, ir 0.31%
+engine-release-1    am_engine      sign-off    +24.4   0        +12.3   -         fail                     --release in signoff-clone-1: SIGNOFF
+                                                                                                           FAIL on the drc tool: row alone (2,623
+                                                                                                           M4.W.3), ir 1.57%/2.05%, 969 mW
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
@@ -140,5 +149,6 @@ engine-signoff-6    am_engine      sign-off    +24.4   0        +12.3   -       
 .. _engine_placement.rst: engine_placement.rst
 .. _tile_signoff.rst: tile_signoff.rst
 .. _engine_signoff.rst: engine_signoff.rst
+.. _release.rst: release.rst
 .. _resize.rst: resize.rst
 .. _survivors.rst: survivors.rst
