@@ -142,6 +142,8 @@ tile-release-2      am_tile        sign-off    +56.8   0        +12.3   -       
 engine-release-1    am_engine      sign-off    +24.4   0        +12.3   -         fail                     --release in signoff-clone-1: SIGNOFF
                                                                                                            FAIL on the drc tool: row alone (2,623
                                                                                                            M4.W.3), ir 1.57%/2.05%, 969 mW
+ci-4                both levels    CI          -       -        -       -         -                        clean clone at a965c7d, empty HOME:
+                                                                                                           pass in 28 m 58 s, ``ci/ci_4.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
