@@ -94,6 +94,18 @@ SURVIVORS = {
             ],
         },
     },
+    # tile: chip enable of the road definition memory of bank 1 stuck at 1. The memory
+    # is read through its simulation model, since a box would show every extra read.
+    "7": {
+        "top": "am_tile",
+        "models": ["tb/models/fakeram_256x128.sv"],
+        "edits": {
+            "rtl/tile_road.sv": [
+                ("      .enable     (definition_enable[b]),",
+                 "      .enable     (b == 1 ? 1'b1 : definition_enable[b]),"),
+            ],
+        },
+    },
     # top: u_ingress.g_layer[5].u_layer.ready loses its reset
     "15": {
         "top": "am_engine",
@@ -156,10 +168,13 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the copies")
     parser.add_argument("--list", required=True, help="file that gets the mutated source list, one a line")
     parser.add_argument("--golden-list", required=True, help="file that gets the unmutated source list")
+    parser.add_argument("--models", required=True,
+                        help="file that gets the macros read through their simulation models, one a line")
     arguments = parser.parse_args()
 
     survivor = SURVIVORS[arguments.survivor]
     top = survivor["top"]
+    models = survivor.get("models", [])
     files = sources(top)
     environment = ENVIRONMENT[top]
     unknown = (set(survivor["edits"]) | set(environment)) - set(files)
@@ -173,7 +188,9 @@ def main():
         folder = pathlib.Path(arguments.out) / label
         folder.mkdir(parents=True, exist_ok=True)
         paths = write_side(arguments.survivor, files, edits, folder, label)
+        paths = [str(pathlib.Path(model).resolve()) for model in models] + paths
         pathlib.Path(list_file).write_text("\n".join(paths) + "\n")
+    pathlib.Path(arguments.models).write_text("".join(pathlib.Path(model).stem + "\n" for model in models))
     print(top)
 
 
