@@ -1,7 +1,8 @@
 # Equivalence of sign-off's mutant survivors with the unchanged RTL. flow/survivors.py
 # writes both sides, each with every core reset stretched to the specified 48 cycles;
 # the check starts from such a reset. Both are read as word-level references, with the
-# memories and (at the top) the tiles as boxes compared at their pins.
+# memories and (at the top) the tiles as boxes compared at their pins, except memories
+# that a survivor reads through their simulation models.
 # The checker refuses paths through a link, so it runs in the build folder's real path.
 
 .PHONY: survivors survivors-fails
@@ -17,22 +18,25 @@ SURVIVOR_UNSET ?=
 SURVIVOR_SEARCH_S ?=
 # Survivors with a check of their own. Only exit 0 proves one, so the target fails while
 # any of them stays undecided or differs.
-SURVIVORS_CHECKED := 108 15 5
+SURVIVORS_CHECKED := 108 15 5 7
 # The references are lowered to gate cells, which the checker takes on both sides, with
 # every x of the RTL (the defaults of unique cases) read as 0 on both.
 SURVIVOR_LOWER := yosys -q
 
 # $(1) survivor, $(2) folder: one shell command, whose status is the checker's
 survivor_run = rm -rf $(2) && mkdir -p $(2)/in && \
-  top=$$(python3 flow/survivors.py $(1) --out $(2)/src --list $(2)/mutant.list --golden-list $(2)/golden.list) && \
-  boxes="$(foreach lib,$(MACRO_LIBS),--lib $(lib))" && \
+  top=$$(python3 flow/survivors.py $(1) --out $(2)/src --list $(2)/mutant.list --golden-list $(2)/golden.list \
+    --models $(2)/models.list) && \
+  boxed=$$(for lib in $(MACRO_LIBS); do grep -qx $$(basename $$lib .lib) $(2)/models.list || echo $$lib; done) && \
+  boxes=$$(for lib in $$boxed; do printf -- '--lib %s ' $$lib; done) && \
+  libraries=$$(for lib in $$boxed; do printf "'in/%s', " $$(basename $$lib); done) && \
   if [ $$top = am_engine ]; then boxes="$$boxes --blackbox am_tile"; fi && \
-  for lib in $(MACRO_LIBS); do cp $$lib $(2)/in/; done && \
+  for lib in $$boxed; do cp $$lib $(2)/in/; done && \
   for side in golden mutant; do \
     $(SYNTH) ref --top $$top $$boxes --findings $(2)/$$side.findings -o $(2)/$$side.v \
       $$(cat $(2)/$$side.list) > $(2)/$$side.ref.log 2>&1 || { cat $(2)/$$side.ref.log; exit 5; }; \
     $(SURVIVOR_LOWER) -p "read_liberty -lib $(2)/in/*.lib; read_verilog -icells $(2)/$$side.v; \
-      hierarchy -top $$top; proc; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(2)/in/$$side.v" \
+      hierarchy -top $$top; proc; memory_map; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(2)/in/$$side.v" \
       > $(2)/$$side.lower.log 2>&1 || { cat $(2)/$$side.lower.log; exit 5; }; done && \
   cp $(2)/golden.v.boxes $(2)/in/boxes && \
   { cmp -s $(2)/golden.v.boxes $(2)/mutant.v.boxes || { echo "the two sides have other boxes"; exit 5; }; } && \
@@ -40,7 +44,7 @@ survivor_run = rm -rf $(2) && mkdir -p $(2)/in && \
   resets=$$([ $$top = am_engine ] && echo "{rst_n: 0, apb_presetn: 0}" || echo "{rst_n: 0}") && \
   sed -e "s|@TOP@|$$top|g" -e "s|@CLOCKS@|$$clocks|" -e "s|@RESETS@|$$resets|" \
     -e "s|@CYCLES@|$(SURVIVOR_RESET_CYCLES)|" -e "s|@THREADS@|$(SURVIVOR_THREADS)|" \
-    -e "s|@WALL@|$(SURVIVOR_WALL_S)|" tools/survivor_job.yaml > $(2)/job.yaml && \
+    -e "s|@WALL@|$(SURVIVOR_WALL_S)|" -e "s|@LIBRARIES@|[$${libraries%, }]|" tools/survivor_job.yaml > $(2)/job.yaml && \
   if [ $$top = am_engine ]; then echo "control_rule: off" >> $(2)/job.yaml; fi && \
   $(if $(SURVIVOR_UNSET),echo "unset_registers: $(SURVIVOR_UNSET)" >> $(2)/job.yaml &&) \
   { cd $(2) && $(if $(SURVIVOR_SEARCH_S),EQCHECK_SEARCH_S=$(SURVIVOR_SEARCH_S)) $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -4 run.log; \
