@@ -178,6 +178,7 @@ register-file supply pins          tile's power vias onto the register files' M4
                                    so the engine's release run fails on this row alone.
 Mutant survivors                   Seven survivors (5, 7 in the tile; 15, 29, 93, 105, 108
                                    at the top) are neither killed nor proved; 5 differs in
-                                   a choice the interface leaves free, and 108 and 15 stay
-                                   undecided after an hour each (survivors-2).
+                                   a choice the interface leaves free, and 108, 15 and 7
+                                   stay undecided after up to an hour each (survivors-2,
+                                   survivors-3).
 =================================  ==========================================================

@@ -144,6 +144,8 @@ engine-release-1    am_engine      sign-off    +24.4   0        +12.3   -       
                                                                                                            M4.W.3), ir 1.57%/2.05%, 969 mW
 ci-4                both levels    CI          -       -        -       -         -                        clean clone at a965c7d, empty HOME:
                                                                                                            pass in 28 m 58 s, ``ci/ci_4.txt``
+survivors-3         am_tile        equiv.      -       -        -       -         -                        `survivors.rst`_: survivor 7 with the
+                                                                                                           memory's model, an hour: undecided
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -26,8 +26,10 @@ Survivor  Level       Run                                                    Out
                       boxes: exit 2 after 541 s (search budget used up),
                       9.5 min on 4 threads; survivors-2: exit 2 again
                       at one hour
-7         tile        none: the mutant sits on a memory's pin, which the     argued only
-                      checker compares as a box
+7         tile        survivors-3: ``make survivor-7``, the road             argued only
+                      definition memories read through their simulation
+                      model, coupled power-up: exit 2 after 42 min on 4
+                      threads (no relation found)
 29        top         none, as for 7 (the clock pin of a register file)      argued only
 93        top         none: it shows only for tags 8,192 apart, which the    argued only
                       specification excludes and the checker cannot
@@ -58,8 +60,17 @@ from the first pair's folders with those two lines added to the job by hand; the
 variables of the same names, added afterwards, write the same job. The checker's last
 lines stand in ``tools/survivors.log``.
 
+Survivor 7 holds the chip enable of bank 1's road definition memory at 1, so the memory
+is read in every cycle. A box would show each extra read as a difference at its pins,
+so run survivors-3 (sources at ``a1ad787``) gave both sides the memory's simulation
+model in place of the box, with its words mapped to registers and powered up alike on
+both sides (``SURVIVOR_UNSET=coupled``, an hour's budget on 4 threads). The search for a
+relation between the two sides ran out of its share at 2,415 s with none found, so
+survivor 7 also stays argued only.
+
 The check of a mutant that inverts bank 0's road parity ends as it should
-(``make survivors-fails``, exit 1 in 57 s).
+(``make survivors-fails``, exit 1 in 57 s, and again in 63 s with the lowering of
+survivors-3).
 
 Left unchecked: the stretcher and the lowering to gate cells are part of both sides, so
 a fault in either would hide from the check, and the memory boxes let the checker pick
