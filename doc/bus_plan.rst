@@ -7,7 +7,8 @@ bus is registered at both ends of each hop. In the routed layout no hop is longe
 about 450 um, and each one fits in a cycle with room for its repeaters.
 
 The layout figures below are measured on route-engine-6, the final (6_eco) stage of the
-engine built at ab2dbab with the 224.64 x 155.52 um tile. ``make bus-report`` prints
+engine built at ab2dbab with the 224.64 x 155.52 um tile. Release 1.0 has the same
+layout: its build from a clean clone (signoff-clone-1) gave an identical DEF. ``make bus-report`` prints
 them from that stage's DEF and the tile's LEF into ``reports/bus_report.txt`` of the
 engine's build folder, so they can be regenerated after every layout run.
 

@@ -5,7 +5,7 @@ These notes are for the chip team that places ``am_engine`` on the die. The engi
 one hard block of 478.656 x 768.96 um with its own clock tree, power grid up to M9 and
 scan chains. Ports and registers are described in Sinuvel-AM interface. Pin positions
 and clock figures below are taken from route-engine-6, the final layout built at
-ab2dbab.
+ab2dbab, which release 1.0 rebuilds to an identical DEF (signoff-clone-1).
 
 Views
 -----
