@@ -12,7 +12,7 @@ all: tile engine
 FORCE:
 
 # tile sources
-TILE_RTL := rtl/am_pkg.sv rtl/sram_256x128.sv rtl/regfile_64x64.sv \
+TILE_RTL := rtl/am_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv rtl/regfile_64x64.sv \
   $(sort $(wildcard rtl/tile_*.sv)) rtl/am_tile.sv
 TILE_SDC := constraints/am_tile.func.sdc
 TILE_SHIFT_SDC := constraints/am_tile.shift.sdc

@@ -2,6 +2,7 @@
   "top": "am_tile",
   "files": [
     "rtl/am_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/regfile_64x64.sv",
     "rtl/tile_arbiter.sv",

@@ -461,6 +461,7 @@ module am_engine
   // hit store, band
   hit_store u_hit_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset_n       (band_reset_n),
     .lane          (s2_lane),
     .side          (s2_side),
@@ -504,6 +505,7 @@ module am_engine
   // fitter, band
   fitter u_fitter (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (band_reset_n),
     .in_valid      (fitter_in_valid),
     .in_last       (fitter_in_last),

@@ -126,6 +126,7 @@ module am_tile
 
     tile_lookup u_lookup (
       .clk           (clk),
+      .scan_en       (scan_en),
       .reset         (reset),
       .word_valid    (word_valid[l]),
       .word          (word[l]),
@@ -181,6 +182,7 @@ module am_tile
   for (genvar b = 0; b < BANKS; b++) begin : g_bitmap
     tile_bank u_bank (
       .clk         (clk),
+      .scan_en     (scan_en),
       .reset       (reset),
       .head_valid  (cross_valid[b]),
       .head_data   (cross_data[b]),
@@ -207,6 +209,7 @@ module am_tile
   // road port
   tile_road u_road (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset           (reset),
     .bank_valid      (bank_road_valid),
     .bank_id         (bank_road_id),

@@ -10,6 +10,7 @@ module fitter
   import am_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // roads from the merge
@@ -337,6 +338,7 @@ module fitter
 
   sram_256x128 u_constants (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),

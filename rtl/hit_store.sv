@@ -3,6 +3,7 @@ module hit_store
   import am_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
 
   // broadcast from station S2
@@ -45,6 +46,7 @@ module hit_store
 
     hit_store_layer u_layer (
       .clk           (clk),
+      .scan_en       (scan_en),
       .reset_n       (reset_n),
       .word_valid    (lane_valid[layer]),
       .word_ss       (lane[LANE_BITS*layer +: SS_BITS]),

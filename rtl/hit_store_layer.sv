@@ -8,6 +8,7 @@ module hit_store_layer
   import am_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
 
   // words from station S2
@@ -350,6 +351,7 @@ module hit_store_layer
 
   sram_256x64 u_directory (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (directory_enable),
     .write     (directory_write),
     .address   (directory_address),
@@ -359,6 +361,7 @@ module hit_store_layer
 
   sram_256x64 u_list (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (list_enable),
     .write     (list_write),
     .address   (list_address),

@@ -8,6 +8,7 @@ module tile_bank
   import am_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        reset,
 
   // crossbar queue heads, one per layer: {marker, ID[10:2]}
@@ -194,6 +195,7 @@ module tile_bank
 
   regfile_64x64 u_bitmap (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (granted_valid),
     .read_address  (granted_id[8:3]),
     .read_data     (read_data),

@@ -8,6 +8,7 @@ module tile_lookup
   import am_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    reset,
 
   // layer queue head: {last, empty, ss}
@@ -111,6 +112,7 @@ module tile_lookup
 
   sram_256x128 u_table (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),

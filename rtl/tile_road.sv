@@ -7,6 +7,7 @@ module tile_road
   import am_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        reset,
 
   // bank road queues
@@ -150,6 +151,7 @@ module tile_road
   for (genvar b = 0; b < BANKS; b++) begin : g_definition
     sram_256x128 u_definition (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (definition_enable[b]),
       .write      (definition_write[b]),
       .address    (definition_address[b]),
