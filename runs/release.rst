@@ -1,5 +1,16 @@
-Release 1.0 sign-off from a clean clone
-=======================================
+Release sign-off from a clean clone
+===================================
+
+Each release is named by the commit that its clean-clone run built.
+
+=======  ===========  ================  ==========================================
+Release  Commit       Run               Verdicts
+=======  ===========  ================  ==========================================
+1.0      ``3fd62ab``  signoff-clone-1   tile SIGNOFF PASS, top SIGNOFF FAIL on drc
+=======  ===========  ================  ==========================================
+
+Release 1.0
+-----------
 
 Run signoff-clone-1 is ``make signoff RELEASE=1`` on a fresh clone of ``3fd62ab``, started
 as a new user would: an empty HOME, no build folder, and only the machine's PATH and the
@@ -32,8 +43,8 @@ Abstract markers                < 1 min     2,623 M4.W.3 markers, all on the sup
                                             of 32 placed register files
 ==============================  ==========  ================================================
 
-Sign-off figures
-----------------
+Sign-off figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================  ========================  ==========================================
 Figure            am_tile (tile-release-2)  am_engine (engine-release-1)
