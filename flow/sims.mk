@@ -1,7 +1,7 @@
 # Scan shift simulation of the layout netlists and four-state reset checks
 
 .PHONY: sims scan-tile scan-engine scan-fails xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist \
-  xcheck-fails
+  xcheck-fails reset-domains reset-domains-fails
 
 SIM_BUILD := $(BUILD)/own_sims
 SIM_TILE_NETLIST ?= $(FLOW_BUILD)/am_tile/5_route.v
@@ -124,4 +124,39 @@ xcheck-fails:
 	@grep -E 'FAIL' $(XCHECK_BAD_DIR)/engine_rtl.log
 	@echo "the unreset apb_pslverr failed the reset check as it should"
 
-sims: scan-tile scan-engine scan-fails xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist xcheck-fails
+# Reset of each domain alone in mid-traffic, on the RTL
+RESET_DOMAINS_DIR := $(SIM_BUILD)/reset_domains
+RESET_DOMAINS_BENCH := verif/reset_domains_tb.sv
+
+reset-domains:
+	@mkdir -p $(RESET_DOMAINS_DIR)
+	$(call sim_bench,reset_domains_tb,,,$(RTL_MODELS) $(SIM_ENGINE_RTL) $(RESET_DOMAINS_BENCH)) > $(RESET_DOMAINS_DIR)/rtl.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|rst_n|THRESHOLD read|after rst_n|apb_presetn|first run|reset domains)' $(RESET_DOMAINS_DIR)/rtl.log; \
+	  test $$status -eq 0 && grep -q '^reset domains: PASS' $(RESET_DOMAINS_DIR)/rtl.log
+
+# Engine registers without the reset of THRESHOLD, and without that of CTRL.enable,
+# each in a copy of the RTL, must fail the bench.
+RESET_DOMAINS_BAD_DIR := $(RESET_DOMAINS_DIR)/bad
+reset-domains-fails:
+	@for register in threshold enable; do \
+	  case $$register in \
+	    threshold) value="16'hFFFF;"; name=THRESHOLD;; \
+	    enable) value="1'b0;"; name=CTRL;; \
+	  esac; \
+	  mkdir -p $(RESET_DOMAINS_BAD_DIR)/$$register; \
+	  copy=$(RESET_DOMAINS_BAD_DIR)/$$register/engine_registers.sv; \
+	  log=$(RESET_DOMAINS_BAD_DIR)/$$register/rtl.log; \
+	  awk -v name=$$register -v value="$$value" '!done && $$1 == name && $$2 == "<=" && $$3 == value {done = 1; next} {print}' \
+	    rtl/engine_registers.sv > $$copy; \
+	  if cmp -s rtl/engine_registers.sv $$copy; then echo "no reset of $$register found to remove"; exit 1; fi; \
+	  if $(call sim_bench,reset_domains_tb,,,$(RTL_MODELS) $(filter-out rtl/engine_registers.sv,$(SIM_ENGINE_RTL)) \
+	    $$copy $(RESET_DOMAINS_BENCH)) > $$log 2>&1; then \
+	    grep -E '^(FAIL|reset domains)' $$log; echo "the bench passed an unreset $$register"; exit 1; fi; \
+	  grep -q "^FAIL.*: $$name after rst_n reads" $$log || { tail -5 $$log; \
+	    echo "the bench failed without naming $$name after rst_n"; exit 1; }; \
+	  grep -E '^FAIL' $$log | head -3; grep "^FAIL.*: $$name after rst_n reads" $$log; grep '^reset domains' $$log; \
+	  echo "the unreset $$register failed the bench as it should"; \
+	done
+
+sims: scan-tile scan-engine scan-fails xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist xcheck-fails \
+  reset-domains reset-domains-fails
