@@ -69,6 +69,7 @@ module am_tile
 
   tile_config u_config (
     .clk              (clk),
+    .scan_en          (scan_en),
     .reset            (reset),
     .port_reset       (!rst_n),
     .cfg_valid        (cfg_valid),
@@ -114,6 +115,7 @@ module am_tile
       .WIDTH (SS_BITS + 2)
     ) u_queue (
       .clk           (clk),
+      .scan_en       (scan_en),
       .reset         (reset),
       .push          (lane_valid[l]),
       .push_data     (lane_word[l]),
@@ -152,6 +154,7 @@ module am_tile
         .WIDTH (10)
       ) u_cross (
         .clk           (clk),
+        .scan_en       (scan_en),
         .reset         (reset),
         .push          (cross_push[l][b]),
         .push_data     (cross_push_data[l][b]),

@@ -140,12 +140,28 @@ module tile_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // event count, loaded at a boundary
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (reset || boundary),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (reset) begin
       event_count <= '0;
+    end else begin
+      event_count <= event_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       clear_pending <= 1'b0;
     end else if (boundary) begin
-      event_count <= event_count + 1'b1;
       clear_pending <= wrapping;
     end else if (clear_pending && !granted_valid && !modify_valid) begin
       clear_pending <= 1'b0;
@@ -153,14 +169,26 @@ module tile_bank
   end
 
   // clear after reset and when the event count wraps
-  always_ff @(posedge clk) begin
+  logic clear_start;
+  logic clear_clk;
+
+  assign clear_start = clear_pending && !granted_valid && !modify_valid;
+
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (reset || clearing || clear_start),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (reset) begin
       clearing <= 1'b1;
       clear_word <= '0;
     end else if (clearing) begin
       clear_word <= clear_word + 1'b1;
       clearing <= clear_word != 6'd63;
-    end else if (clear_pending && !granted_valid && !modify_valid) begin
+    end else begin
       clearing <= 1'b1;
       clear_word <= '0;
     end
@@ -175,13 +203,35 @@ module tile_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // granted ID and layer, loaded on a grant
+  logic [8:0] grant_id;
+  logic [2:0] grant_layer;
+  logic       granted_clk;
+
+  always_comb begin
+    grant_id = '0;
+    grant_layer = '0;
     for (int l = 0; l < LAYERS; l++) begin
       if (grant[l]) begin
-        granted_id <= head_data[l][8:0];
-        granted_layer <= 3'(l);
+        grant_id = head_data[l][8:0];
+        grant_layer = 3'(l);
       end
     end
+  end
+
+  clock_gate u_granted_gate (
+    .clk         (clk),
+    .enable      (|grant),
+    .test_enable (scan_en),
+    .gated_clk   (granted_clk)
+  );
+
+  always_ff @(posedge granted_clk) begin
+    granted_id <= grant_id;
+    granted_layer <= grant_layer;
+  end
+
+  always_ff @(posedge clk) begin
     granted_first <= boundary;
   end
 
@@ -304,6 +354,7 @@ module tile_bank
     .WIDTH (31)
   ) u_roads (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset),
     .push          (fire && !queue_occupied[15]),
     .push_data     ({fire_event, fire_mask, fire_id}),

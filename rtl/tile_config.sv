@@ -7,6 +7,7 @@ module tile_config
   import am_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  reset,
   input  logic                  port_reset,
 
@@ -72,33 +73,44 @@ module tile_config
   assign clear_start = command_valid && command_write && command_memory == CFG_MEM_CLEAR;
   assign memory_decoded = memory_known ? 10'(1) << command_memory : '0;
 
-  // staging register
+  // staging register, a gate per word
   logic [95:0] staging;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      staging <= '0;
-    end else if (stage_write) begin
-      for (int w = 0; w < 3; w++) begin
-        if (command_word == 2'(w)) begin
-          staging[32*w +: 32] <= command_data;
-        end
-      end
+  for (genvar w = 0; w < 3; w++) begin : g_staging
+    logic staging_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (stage_write && command_word == 2'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      staging[32*w +: 32] <= reset ? '0 : command_data;
     end
   end
 
   // clear of all ten memories
   logic       clearing;
   logic [7:0] clear_row;
+  logic       clear_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (reset || clearing || clear_start),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (reset) begin
       clearing <= 1'b0;
       clear_row <= '0;
     end else if (clearing) begin
       clear_row <= clear_row + 1'b1;
       clearing <= clear_row != 8'hff;
-    end else if (clear_start) begin
+    end else begin
       clearing <= 1'b1;
       clear_row <= '0;
     end
@@ -129,12 +141,17 @@ module tile_config
   // The row to write is one register that drives the data pins of all ten memories. It
   // is loaded two cycles before the memories take it and then holds until the next
   // command, and the constraints give these pins two cycles.
-  always_ff @(posedge clk) begin
-    if (clear_start) begin
-      memory_data <= '0;
-    end else if (row_write) begin
-      memory_data <= {command_data, staging};
-    end
+  logic row_data_clk;
+
+  clock_gate u_row_data_gate (
+    .clk         (clk),
+    .enable      (clear_start || row_write),
+    .test_enable (scan_en),
+    .gated_clk   (row_data_clk)
+  );
+
+  always_ff @(posedge row_data_clk) begin
+    memory_data <= clear_start ? '0 : {command_data, staging};
   end
 
   // The memories take a write one cycle after memory_write, from their own enable

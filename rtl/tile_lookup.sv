@@ -241,10 +241,21 @@ module tile_lookup
   always_ff @(posedge clk) begin
     if (read_home) begin
       tag <= word_ss[9:8];
-      row <= home_row;
-    end else if (state == FETCH && linked) begin
-      row <= next_row;
     end
+  end
+
+  // row, loaded on a home read or a linked fetch
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (read_home || (state == FETCH && linked)),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= read_home ? home_row : next_row;
   end
 
   // row in hand, its matching IDs sorted by bank and counted
@@ -258,14 +269,24 @@ module tile_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pending IDs per bank, loaded on a reset, a fetch or an emit
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (reset || state == FETCH || state == EMIT),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (reset) begin
       bank_pending <= '0;
       bank_count <= '0;
     end else if (state == FETCH) begin
       bank_pending <= bank_fetched;
       bank_count <= bank_fetched_count;
-    end else if (state == EMIT) begin
+    end else begin
       bank_pending <= bank_left;
       for (int b = 0; b < BANKS; b++) begin
         bank_count[b] <= bank_count[b] - 4'(room[b] && bank_count[b] != 4'd0);
@@ -273,13 +294,21 @@ module tile_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == FETCH) begin
-      for (int e = 0; e < 9; e++) begin
-        ids[e] <= table_data[13*e+2 +: 9];
-      end
-      link <= table_link;
+  // ID store and link, loaded on a fetch
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (state == FETCH),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    for (int e = 0; e < 9; e++) begin
+      ids[e] <= table_data[13*e+2 +: 9];
     end
+    link <= table_link;
   end
 
 endmodule

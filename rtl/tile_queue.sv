@@ -4,6 +4,7 @@ module tile_queue #(
   parameter int WIDTH = 10
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -14,7 +15,7 @@ module tile_queue #(
   output logic [DEPTH-1:0] occupied_next
 );
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0] filled;
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] last_filled;
@@ -58,18 +59,34 @@ module tile_queue #(
     end
   end
 
-  // entries
-  always_ff @(posedge clk) begin
+  // entries, one clock gate each
+  logic [WIDTH-1:0] entry_next [DEPTH];
+  logic [DEPTH-1:0] entry_load;
+  logic [DEPTH-1:0] entry_clk;
+
+  // A pop shifts every entry below the last one, whether it is filled or not
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (take_pop) begin
-        if (take_push && last_filled[i]) begin
-          entry[i] <= push_data;
-        end else if (i < DEPTH - 1) begin
-          entry[i] <= entry[(i+1) % DEPTH];
-        end
-      end else if (take_push && first_free[i]) begin
-        entry[i] <= push_data;
+      if (i == DEPTH - 1) begin
+        entry_load[i] = take_push && (take_pop ? last_filled[i] : first_free[i]);
+        entry_next[i] = push_data;
+      end else begin
+        entry_load[i] = take_pop || (take_push && first_free[i]);
+        entry_next[i] = (take_pop && !(take_push && last_filled[i])) ? entry[(i+1) % DEPTH] : push_data;
       end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry[i] <= entry_next[i];
     end
   end
 

@@ -94,10 +94,20 @@ module tile_road
 
   assign send_last = last_ready && space;
 
-  always_ff @(posedge clk) begin
+  // oldest event, advanced by its last word
+  logic oldest_clk;
+
+  clock_gate u_oldest_gate (
+    .clk         (clk),
+    .enable      (reset || send_last),
+    .test_enable (scan_en),
+    .gated_clk   (oldest_clk)
+  );
+
+  always_ff @(posedge oldest_clk) begin
     if (reset) begin
       oldest <= '0;
-    end else if (send_last) begin
+    end else begin
       oldest <= oldest + 1'b1;
     end
   end
@@ -200,10 +210,17 @@ module tile_road
 
   // The fetched word is written to the skid register even when it goes straight to
   // the output register. The skid is free then, and the write stays off road_ready.
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      skid_word <= read_word;
-    end
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= read_word;
   end
 
   always_ff @(posedge clk) begin
