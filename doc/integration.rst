@@ -3,9 +3,10 @@ Integration notes
 
 These notes are for the chip team that places ``am_engine`` on the die. The engine is
 one hard block of 478.656 x 768.96 um with its own clock tree, power grid up to M9 and
-scan chains. Ports and registers are described in Sinuvel-AM interface. Pin positions
-and clock figures below are taken from route-engine-6, the final layout built at
-ab2dbab, which release 1.0 rebuilds to an identical DEF (signoff-clone-1).
+scan chains. Ports and registers are described in Sinuvel-AM interface. Clock figures
+below are taken from route-engine-6, the final layout built at ab2dbab, which release 1.0
+rebuilds to an identical DEF (signoff-clone-1). Pin positions are set by the floorplan
+script and read from the placed DEF.
 
 Views
 -----
@@ -34,38 +35,48 @@ Placement and pins
 
 The hit and APB pins are on the bottom edge and the track pins on the top edge, so the
 engine sits with its bottom edge towards the link receivers and its top edge towards the
-serializer. Every signal pin is on M5 and nearly all of them lie within the spine's
-width, x 224 to 257 um.
+serializer. Every signal pin is on M5, two tracks (0.096 um) or more from the next.
 
-=========================  =====  ======  ===========  ===================================
-Pins                       Count  Edge    Layer        x (um)
-=========================  =====  ======  ===========  ===================================
-``hit_data``               192    bottom  M5           224.940 to 255.468
-``hit_valid``              6      bottom  M5           234.060 to 238.188
-``hit_ready``              6      bottom  M5           234.540 to 238.860
-``clk``                    1      bottom  M5           239.340
-``rst_n``                  1      bottom  M5           234.444
-``apb_pclk``               1      bottom  M5           245.196
-``apb_presetn``            1      bottom  M5           245.100
-``apb_paddr[23:2]``        22     bottom  M5           247.788 to 251.916
-``apb_paddr[1:0]``         2      bottom  M5           2.028, 2.124
-``apb_pwdata``             32     bottom  M5           244.620 to 253.548
-``apb_prdata``             32     bottom  M5           245.292 to 249.708
-APB control                5      bottom  M5           247.692 to 253.644
-``scan_en``                1      bottom  M5           233.868
-``scan_in[7:0]``           8      bottom  M5           224.460 to 255.852
-``scan_in[8]``             1      bottom  M5           2.220
-``scan_in[9]``             1      bottom  M5           476.460
-``scan_out``               10     bottom  M5           224.076 to 256.332
-``track_data``             128    top     M5           230.892 to 248.268
-``track_valid``            1      top     M5           239.820
-``track_ready``            1      top     M5           239.916
-=========================  =====  ======  ===========  ===================================
+Each interface group has a stretch of its own, and the pin placer orders pins only
+within it. On the bottom edge the groups lie on both sides of ``clk`` on the spine axis,
+with the chains of the left tiles at the west end and those of the right tiles east of
+the hit layers. The stretches leave out the places next to the M5 supply straps that
+reach the edge, so a group can be wider than its pin count suggests. The bottom pins
+span x 224.844 to 262.668 um, which is the spine (x 224.64 to 254.016) and 8.7 um of
+the bottom strip east of it for the APB bus.
 
-APB control is ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready`` and
-``apb_pslverr``. The pin placer put the three pins that stand apart near the corners.
-``apb_paddr[1:0]`` are not connected, because transfers are word aligned, and
-``scan_in[8]`` and ``scan_in[9]`` feed the top's own two chains.
+=============================  =====  ======  =====================
+Pins                           Count  Edge    x (um)
+=============================  =====  ======  =====================
+Scan chain 6                   2      bottom  224.844 to 224.940
+Scan chain 4                   2      bottom  225.324 to 225.420
+Scan chain 2                   2      bottom  225.804 to 225.900
+Scan chain 0                   2      bottom  226.284 to 226.380
+Hit layer 0                    34     bottom  226.860 to 230.220
+Hit layer 1                    34     bottom  230.508 to 233.964
+Hit layer 2                    34     bottom  234.348 to 237.612
+Scan chain 8                   2      bottom  238.188 to 238.380
+``scan_en``                    1      bottom  238.764
+``rst_n``                      1      bottom  239.148
+``clk``                        1      bottom  239.340
+Hit layer 3                    34     bottom  239.532 to 242.796
+Hit layer 4                    34     bottom  243.084 to 246.540
+Hit layer 5                    34     bottom  246.924 to 250.284
+Scan chain 1                   2      bottom  250.764 to 250.860
+Scan chain 3                   2      bottom  251.244 to 251.340
+Scan chain 5                   2      bottom  251.724 to 251.820
+Scan chain 7                   2      bottom  252.204 to 252.300
+Scan chain 9                   2      bottom  252.588 to 252.780
+APB                            95     bottom  253.068 to 262.668
+Track port                     130    top     232.812 to 245.868
+=============================  =====  ======  =====================
+
+Hit layer k is ``hit_valid[k]``, ``hit_data[32k+31:32k]`` and ``hit_ready[k]``, and scan
+chain k is ``scan_in[k]`` and ``scan_out[k]``. APB is every ``apb_`` port, ``apb_pclk``
+and ``apb_presetn`` included, and the track port is ``track_valid``, ``track_data`` and
+``track_ready``. ``apb_paddr[1:0]`` are not connected, because transfers are word
+aligned. Chain 8 holds the top's ``clk`` registers and sits beside ``scan_en`` near the
+spine axis, and chain 9 holds the ``apb_pclk`` registers and sits at the APB bus.
 
 The chip's thermal and process monitor goes into the 50 x 50 um keep-out on the spine
 axis at mid-height, x 214.328 to 264.328 and y 359.48 to 409.48 in the engine's
@@ -76,7 +87,7 @@ wiring must leave on M8 or M9 between them.
 Clocks and resets
 -----------------
 
-``clk`` enters on the bottom edge on the spine axis and ``apb_pclk`` next to the APB
+``clk`` enters on the bottom edge on the spine axis and ``apb_pclk`` among the APB
 pins. Port budgets count from the mean clock arrival at the port registers, so the
 chip's clock tree must deliver ``clk`` to the engine's clock pin with the latency that
 the engine's Liberty view states. The insertion delays of the layout are:

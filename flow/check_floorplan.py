@@ -190,6 +190,22 @@ def scan_chain_ok(design, in_port, out_port, tile_port=None):
     return any(follow(net, True) for net in start) and any(follow(net, False) for net in end)
 
 
+def pin_group(name):
+    """The interface group of an engine port: a hit layer, a scan chain, APB, track, or the port alone."""
+    bit = re.search(r"\[(\d+)\]$", name)
+    if name.startswith(("hit_valid", "hit_ready")):
+        return f"hit layer {bit.group(1)}"
+    if name.startswith("hit_data"):
+        return f"hit layer {int(bit.group(1)) // 32}"
+    if name.startswith(("scan_in", "scan_out")):
+        return f"scan chain {bit.group(1)}"
+    if name.startswith("apb_"):
+        return "APB"
+    if name.startswith("track_"):
+        return "track"
+    return name
+
+
 def check_engine(args, report, sizes):
     design = read_def(args.engine)
     settings = read_settings(args.engine_settings)
@@ -259,6 +275,14 @@ def check_engine(args, report, sizes):
     hits = [name for name in design["pins"] if name.startswith(("hit_", "apb_", "track_"))]
     report.check(bool(hits) and not wrong_side, "hit and APB pins on the bottom edge, track pins on the top",
                  ", ".join(wrong_side[:5]) or "no such pins placed")
+
+    split = []
+    for edge in (y0, y1):
+        row = [pin_group(name) for name, (_, x, y) in sorted(design["pins"].items(), key=lambda item: item[1][1])
+               if abs(y - edge) <= 1.0]
+        runs = [group for index, group in enumerate(row) if index == 0 or row[index - 1] != group]
+        split += sorted({group for group in runs if runs.count(group) > 1})
+    report.check(not split, "pins of each interface group side by side on their edge", ", ".join(split[:5]))
 
     top_layer = settings.get("max_layer")
     report.check(top_layer == "M7", f"engine signal routing up to M7", f"max_layer {top_layer}")

@@ -149,14 +149,84 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/engine/pdn.tcl
 
 # Pins
-# Hits, APB, scan and resets enter on the bottom edge and tracks leave on the
-# top. clk is pinned on the spine axis, where its tree starts.
+# Every interface group has a stretch of its own on the bottom edge, beside clk on
+# the spine axis: westwards rst_n, scan_en, chain 8, hit layers 2 to 0 and the chains
+# of the left tiles, eastwards hit layers 3 to 5, the chains of the right tiles,
+# chain 9 and the APB bus. The track port takes the middle of the top edge.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set spine_axis [expr {$die_width / 2}]
 set clock_x [expr {0.012 + round(($spine_axis - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.1] -pin_size {0.024 0.2}
-set_io_pin_constraint -pin_names [get_ports {hit_* apb_* scan_* rst_n}] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {track_*}] -region top:*
+
+proc hit_layer {layer} {
+    set ports [list "hit_valid\[$layer\]"]
+    for {set bit [expr {32 * $layer}]} {$bit < 32 * ($layer + 1)} {incr bit} { lappend ports "hit_data\[$bit\]" }
+    lappend ports "hit_ready\[$layer\]"
+}
+
+proc scan_chain {chain} { list "scan_in\[$chain\]" "scan_out\[$chain\]" }
+
+set west_groups [list rst_n scan_en [scan_chain $core_chain] [hit_layer 2] [hit_layer 1] [hit_layer 0]]
+foreach chain {0 2 4 6} { lappend west_groups [scan_chain $chain] }
+set east_groups [list [hit_layer 3] [hit_layer 4] [hit_layer 5]]
+foreach chain {1 3 5 7} { lappend east_groups [scan_chain $chain] }
+lappend east_groups [scan_chain $apb_chain] [get_ports apb_*]
+
+# The pin placer puts pins on every second M5 track and leaves out the places within
+# 0.072 um of an M5 strap that reaches the edge. The stretches are counted in the
+# places it keeps, or a group that meets a strap runs short of places.
+proc edge_slots {edge} {
+    set die [$::block getDieArea]
+    set reach [expr {round(0.2 * $::dbu)}]
+    set straps {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                if {$edge eq "bottom" && [$box yMin] > [$die yMin] + $reach} continue
+                if {$edge eq "top" && [$box yMax] < [$die yMax] - $reach} continue
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set clearance [expr {round(0.084 * $::dbu)}]
+    set slots {}
+    for {set x [expr {round(0.012 * $::dbu)}]} {$x < [$die xMax]} {incr x [expr {round(0.096 * $::dbu)}]} {
+        set free 1
+        foreach strap $straps {
+            if {$x > [lindex $strap 0] - $clearance && $x < [lindex $strap 1] + $clearance} {
+                set free 0
+                break
+            }
+        }
+        if {$free} { lappend slots [micron $x] }
+    }
+    return $slots
+}
+
+# Each group gets its pins' places and one spare, and two places are left between groups.
+set bottom_slots [edge_slots bottom]
+foreach side {west east} {
+    if {$side eq "west"} {
+        set slots [lsort -real -decreasing [lmap x $bottom_slots { if {$x > $clock_x - 0.15} continue; set x }]]
+    } else {
+        set slots [lsort -real [lmap x $bottom_slots { if {$x < $clock_x + 0.15} continue; set x }]]
+    }
+    set index 0
+    foreach ports [set ${side}_groups] {
+        set taken [lrange $slots $index [expr {$index + [llength $ports]}]]
+        set low [expr {[tcl::mathfunc::min {*}$taken] - 0.048}]
+        set high [expr {[tcl::mathfunc::max {*}$taken] + 0.048}]
+        set_io_pin_constraint -pin_names $ports -region [format "bottom:%.3f-%.3f" $low $high]
+        incr index [expr {[llength $ports] + 3}]
+    }
+}
+set track_ports [get_ports track_*]
+set nearest [lsort -real -index 1 [lmap x [edge_slots top] { list $x [expr {abs($x - $clock_x)}] }]]
+set taken [lmap slot [lrange $nearest 0 [llength $track_ports]] { lindex $slot 0 }]
+set_io_pin_constraint -pin_names $track_ports \
+    -region [format "top:%.3f-%.3f" [expr {[tcl::mathfunc::min {*}$taken] - 0.048}] [expr {[tcl::mathfunc::max {*}$taken] + 0.048}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Track port reset synchronizer

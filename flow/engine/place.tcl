@@ -52,17 +52,7 @@ proc stitch_domain {clock in_port out_port} {
         incr count
     }
     set out_bterm [$block findBTerm $out_port]
-    set old [$out_bterm getNet]
-    if {$old ne "NULL"} {
-        $out_bterm disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
-    }
+    if {[$out_bterm getNet] ne "NULL"} { $out_bterm disconnect }
     $out_bterm connect $previous
     return $count
 }
@@ -77,11 +67,46 @@ close $report
 # Repair and legalisation
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
 # buffer_ports passes over apb_presetn, which sign-off wants buffered like every port.
 # The port's net is kept, or setup repair takes the buffer out again.
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net apb_presetn -buffer_name apb_presetn_input \
     -net_name apb_presetn_buffered
 set_dont_touch [get_nets apb_presetn]
+
+# Buffers and tie cells without a load
+# Synthesis drives scan_out[8] and [9] low through a buffer, which drives nothing once
+# the chains take the ports. Such cells go with their nets, and so does a cell that
+# then drives nothing in turn.
+set removed 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set loaded 1 }
+        }
+        if {!$loaded} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+        }
+        incr removed
+    }
+}
+puts "removed $removed buffers and tie cells without a load"
+
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
