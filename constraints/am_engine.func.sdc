@@ -70,7 +70,11 @@ set_multicycle_path -hold 1 -to $core_scan_outputs
 # APB clock interface
 set apb_clock [at_mean_arrival apb_pclk]
 
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[9]}]
+# Transfers are word aligned and nothing reads apb_paddr[1:0]. A delay on those two
+# ports would make each an endpoint with no path, so they get none.
+set apb_address {}
+for {set bit 2} {$bit < 24} {incr bit} { lappend apb_address "apb_paddr\[$bit\]" }
+set apb_inputs [concat [get_ports {apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[9]}] [get_ports $apb_address]]
 set_input_delay {*}$apb_clock -max 5000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[9]}]
