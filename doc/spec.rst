@@ -418,6 +418,30 @@ it. ``apb_pclk`` stays in the bottom strip. Clock gates, synchronizers and SRAMs
 instantiated only through wrappers (``clock_gate``, ``sync_cell``, ``reset_sync``,
 ``sram_256x128``, ``sram_256x64``, ``regfile_64x64``).
 
+Most of the power at 1.35 GHz went into clock pins that took an edge with nothing to
+load, so both levels gate their clocks where an enable already exists. Every SRAM and
+register-file clock runs only in a cycle with an access: the memory wrappers gate it
+through ``clock_gate``, the register file's read and write clocks apart. A macro's read
+data changes only on an access, so every read returns what it did with a free clock.
+
+Registers that load under one enable form a group behind a clock gate of their own. The
+gate's enable is exactly the group's load condition, with the synchronous reset ORed in
+where the group has one, and the group has no hold multiplexers. A group stays on the
+free clock when
+
+- its registers load in every cycle, such as the bitmap banks' boundary and forwarding
+  stages (``granted_first``, ``modify_first``, ``modify_near``, ``modify_far``), which
+  record an event boundary even in a cycle without a grant,
+- it is a boundary or port register: the tile's input and output registers, the spine
+  stations, the road merge's tile buffers and the hit, track and APB port registers, so
+  that the arrival band across the tile boundaries and the port budgets keep their
+  margins,
+- or it is too small to pay for its gate. A gate's clock pin costs about as much as two
+  idle flops, so the tile gates groups of four registers or more and the top, whose
+  enables are busier, groups of eight or more.
+
+Every gate's test enable is ``scan_en``, so that all gates are open in shift mode.
+
 The modes are ``func`` and ``shift`` (scan shift, every clock at 10 ns, ``scan_en`` at
 1). Every register but the synchronizers' is a scan flop with a synchronous reset.
 Chains stay inside one clock domain. Each tile stitches one chain; at the top, chain k
