@@ -12,8 +12,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan enable held high for the whole shift mode
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable held high for the whole shift mode, at the scan flops' SE pins only.
+# Held at the port, it would also hold the clock gates' test enable, and the timer then
+# passes no clock edge through a gate, so every gated register and memory would go
+# untimed. The gates' test enable stays free and is timed from the port, and so are
+# the tiles' enable pins, whose views are functional. A netlist without scan flops
+# (before the swap) is timed with the enable free.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # Derates
 # The SRAMs have a typical view only, so they carry twice the cells' derate.
@@ -34,7 +42,7 @@ source /opt/signoff/sdc.tcl
 # The tester drives and strobes every port within 3 ns of its clock.
 set core_clock [at_mean_arrival clk]
 
-set core_inputs [get_ports {hit_valid[*] hit_data[*] track_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_inputs [get_ports {hit_valid[*] hit_data[*] track_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_outputs [get_ports {hit_ready[*] track_valid track_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core_clock -max 3000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

@@ -11,8 +11,8 @@ import re
 import sys
 from pathlib import Path
 
-REQUIRED = ["placement_errors", "macro_errors", "unconnected_supply", "unrouted_nets",
-            "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"]
+REQUIRED = ["placement_errors", "macro_errors", "ungated_memory_clocks", "unconnected_supply",
+            "unrouted_nets", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps"]
 
 
 def read_pending(path):
@@ -57,6 +57,8 @@ def main():
         misses["placement"] = "check_placement failed"
     if figures["macro_errors"]:
         misses["macros"] = f"{int(figures['macro_errors'])} macros outside the die or overlapping"
+    if figures["ungated_memory_clocks"]:
+        misses["memory_clocks"] = f"{int(figures['ungated_memory_clocks'])} memory clock pins behind no clock gate"
     if figures["unconnected_supply"]:
         misses["supply"] = f"{int(figures['unconnected_supply'])} supply pins on no net"
     if setup_lines:

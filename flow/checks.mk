@@ -2,7 +2,7 @@
 # SLVT share and utilization. Each check has a -fails twin that must see a bad input fail.
 
 .PHONY: flat-estimate flat-sessions flat-timing flat-timing-fails check-targets check-targets-fails latency-netlist latency-netlist-fails \
-  checks checks-fails
+  checks checks-fails final-check-fails flat-timing-unclocked-fails
 
 CHECKS_BUILD := $(BUILD)/checks
 
@@ -86,6 +86,46 @@ flat-timing-fails:
 	@grep -E '^FAIL' $(CHECKS_BUILD)/bad/flat.log
 	@echo "check_targets.py failed the bad flat timing as it should"
 
+# Shift mode with the enable held at the port, as the constraints had it before the
+# clock gates: sign-off's timer then passes no edge through a gate, and the flat session
+# must fail the gated registers and memories as unclocked.
+FLAT_UNCLOCKED_DIR := $(CHECKS_BUILD)/bad/unclocked
+flat-timing-unclocked-fails: THREADS = $(FLAT_THREADS)
+flat-timing-unclocked-fails: flat-estimate
+	$(call need_files,$(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_ENGINE_NETLIST))
+	@mkdir -p $(FLAT_UNCLOCKED_DIR)
+	@{ cat constraints/am_engine.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(FLAT_UNCLOCKED_DIR)/shift_port_case.sdc
+	@if env FLAT_MODE=shift FLAT_CORNER=slow FLAT_SDC=$(FLAT_UNCLOCKED_DIR)/shift_port_case.sdc \
+	  FLAT_REPORT=$(FLAT_UNCLOCKED_DIR)/shift_slow.rpt FLAT_ARRIVALS=$(FLAT_UNCLOCKED_DIR)/shift_slow.arrivals \
+	  FLAT_PROPAGATED=$(FLAT_PROPAGATED) TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) ENGINE_SPEF=$(FLAT_ENGINE_SPEF_slow) FLAT_PARASITICS_NOTE="$(FLAT_PARASITICS_NOTE)" \
+	  $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_UNCLOCKED_DIR)/shift_slow.log 2>&1; then \
+	  tail -5 $(FLAT_UNCLOCKED_DIR)/shift_slow.log; echo "flat timing passed the enable held at the port"; exit 1; fi
+	@grep -E '^clock sinks shift slow' $(FLAT_UNCLOCKED_DIR)/shift_slow.log
+	@grep -E '^FAIL shift slow: .* unclocked' $(FLAT_UNCLOCKED_DIR)/shift_slow.log || \
+	  { tail -5 $(FLAT_UNCLOCKED_DIR)/shift_slow.log; echo "flat timing failed, but not on unclocked pins"; exit 1; }
+	@echo "flat timing failed the enable held at the port as it should"
+
+# The final check must fail a tree that hangs the memories' clock pins on the free clock,
+# as release 1.0 did before the memories had gates. FINAL_CHECK_BAD_DB names such an
+# engine database (with the tile views it was built on), which is checked from a copy.
+FINAL_CHECK_BAD_DIR := $(CHECKS_BUILD)/bad/final_check
+FINAL_CHECK_BAD_LOG := $(FINAL_CHECK_BAD_DIR)/logs/final_check.log
+final-check-fails:
+	@test -n "$(FINAL_CHECK_BAD_DB)" || { echo "FINAL_CHECK_BAD_DB must name an engine database without memory clock gates"; exit 1; }
+	$(call need_files,$(FINAL_CHECK_BAD_DB))
+	@rm -rf $(FINAL_CHECK_BAD_DIR)
+	@mkdir -p $(FINAL_CHECK_BAD_DIR)/reports
+	cp $(FINAL_CHECK_BAD_DB) $(FINAL_CHECK_BAD_DIR)/$(ENGINE_CHECK_STAGE).odb
+	$(call run_stage,flow/common/final_check.tcl,$(FINAL_CHECK_BAD_LOG),$(ENGINE_CHECK_ENV) RESULTS=$(FINAL_CHECK_BAD_DIR))
+	@grep -E '^memory clock pin' $(FINAL_CHECK_BAD_LOG)
+	@if python3 flow/check_flow.py --design am_engine --log $(FINAL_CHECK_BAD_LOG) --drc /dev/null \
+	  > $(FINAL_CHECK_BAD_DIR)/check_flow.log 2>&1; then \
+	  cat $(FINAL_CHECK_BAD_DIR)/check_flow.log; echo "check_flow.py passed memories behind no clock gate"; exit 1; fi
+	@grep -E '^FAIL flow_am_engine_memory_clocks' $(FINAL_CHECK_BAD_DIR)/check_flow.log || \
+	  { cat $(FINAL_CHECK_BAD_DIR)/check_flow.log; echo "check_flow.py failed, but not on the memory clocks"; exit 1; }
+	@echo "the final check failed the ungated memory clocks as it should"
+
 # SLVT share of both levels' final netlists, the routed tile's utilization and the
 # macro counts of the specification
 TARGETS_ENGINE_NETLIST ?= $(FLAT_ENGINE_NETLIST)
@@ -102,7 +142,7 @@ check-targets-fails:
 	@echo "check_targets.py failed the bad netlist as it should"
 
 checks: flat-timing check-targets latency-netlist
-checks-fails: flat-timing-fails check-targets-fails latency-netlist-fails
+checks-fails: flat-timing-fails flat-timing-unclocked-fails check-targets-fails latency-netlist-fails
 
 # Broadcast and road return latency in a simulation of both levels' netlists. The
 # fitter's input queue keeps an occupied flag per entry in newer netlists, which a

@@ -206,8 +206,76 @@ foreach tile $tiles {
 close $stream
 puts "registers with a clock arrival: $counted"
 
-# summary lines, in the log and at the end of the report
+# Clocked sinks: every register and memory clock pin must see a clock in this mode.
+# A clock gate whose enable or test enable the constraints hold at 1 counts as closed
+# for its sinks too. This timer passes the clock through such a gate, but sign-off's
+# passes no edge, so those registers and memories would go untimed there.
+proc clock_sinks_behind {pin buffers} {
+    set sinks {}
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return $sinks }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[dict exists $buffers [get_property $cell ref_name]]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend sinks {*}[clock_sinks_behind $output $buffers]
+            }
+        } else {
+            lappend sinks $load
+        }
+    }
+    return $sinks
+}
+
+set buffers [dict create]
+set gate_cells {}
+foreach lib_cell [get_lib_cells */*] {
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} { dict set buffers [get_name $lib_cell] 1 }
+    if {[get_property $lib_cell is_clock_gate]} { lappend gate_cells [get_name $lib_cell] }
+}
+set clock_pins [all_registers -clock_pins]
+foreach cell [get_cells -hierarchical -filter "is_memory || is_macro"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} { lappend clock_pins $pin }
+    }
+}
+set unclocked [dict create]
+foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![llength [get_property $pin clocks]] || $arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        dict set unclocked [get_full_name $pin] "no clock"
+    }
+}
+set held_gates 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ [join $gate_cells { || ref_name =~ }]"] {
+    set held ""
+    set output ""
+    foreach pin [get_pins -of_objects $gate] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} { set output $pin }
+        if {$direction eq "input" && ![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
+            set held [get_full_name $pin]
+        }
+    }
+    if {$held eq "" || $output eq ""} continue
+    incr held_gates
+    foreach sink [clock_sinks_behind $output $buffers] {
+        dict set unclocked [get_full_name $sink] "behind $held, held at 1"
+    }
+}
+
 set stream [open $report a]
+set line [format "clock sinks %s %s: %d, unclocked %d, gates held open %d" $mode $corner [llength $clock_pins] \
+    [dict size $unclocked] $held_gates]
+puts $line
+puts $stream $line
+set shown 0
+dict for {pin why} $unclocked {
+    if {[incr shown] > 20} break
+    puts $stream "unclocked $pin ($why)"
+}
+
+# summary lines, in the log and at the end of the report
 foreach {name value} [list setup_wns_ps [sta::worst_slack_cmd max] setup_tns_ps [sta::total_negative_slack_cmd max] \
     hold_wns_ps [sta::worst_slack_cmd min]] {
     set line [format "FLAT %s %s %s %.1f" $mode $corner $name [expr {1e12 * $value}]]
@@ -215,3 +283,9 @@ foreach {name value} [list setup_wns_ps [sta::worst_slack_cmd max] setup_tns_ps 
     puts $stream $line
 }
 close $stream
+
+if {[dict size $unclocked]} {
+    set first [lindex [dict keys $unclocked] 0]
+    puts "FAIL $mode $corner: [dict size $unclocked] register or memory clock pins unclocked, first $first ([dict get $unclocked $first])"
+    exit 1
+}

@@ -64,7 +64,7 @@ $$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEWS)/$(1).%.spef $$($(1)_WORK)/database.inp
 	$$(call run_stage,flow/common/views_liberty.tcl,$$($(1)_VIEWS)/logs/liberty_$$*.log,$$($(1)_VIEW_ENV) VIEW_CORNER=$$*)
 
 $$($(1)_VIEWS)/$(1).%.sdc $$($(1)_WORK)/%.reference.txt: $$($(1)_WORK)/database.inputs $$(call block_views,$(1)) \
-  flow/common/views_sdc.tcl flow/common/view_slacks.tcl
+  flow/common/views_sdc.tcl flow/common/view_slacks.tcl flow/common/clock.tcl
 	$$(call run_stage,flow/common/views_sdc.tcl,$$($(1)_VIEWS)/logs/sdc_$$*.log,$$($(1)_VIEW_ENV) VIEW_MODE=$$*)
 
 $$($(1)_WORK)/%.handoff.txt: $$($(1)_VIEWS)/$(1).%.sdc $$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1).slow.spef \

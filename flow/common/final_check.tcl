@@ -3,6 +3,7 @@
 # Each figure is printed as "CHECK name value" for flow/check_flow.py.
 
 source flow/common/setup.tcl
+source flow/common/clock.tcl
 set stage $::env(CHECK_STAGE)
 
 read_kit
@@ -43,6 +44,34 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
 }
 puts "CHECK macro_errors $macro_errors"
+
+# Every memory clock pin must hang behind a clock gate. A tree step that moves the
+# macro pin instead of its gate's clock input leaves the gate driving nothing.
+set gates [clock_gate_masters]
+set buffers [buffer_masters]
+set partitions [partition_masters]
+set ungated 0
+set gated 0
+foreach iterm [memory_clock_pins] {
+    if {[[[$iterm getInst] getMaster] getName] in $partitions} continue
+    set gate [clock_gate_of_pin $iterm $gates $buffers]
+    if {$gate ne "NULL" && [[$gate findITerm [lindex [dict get $gates [[$gate getMaster] getName]] 0]] getNet] eq "NULL"} {
+        puts "clock gate without a clock: [$gate getName]"
+        set gate NULL
+    }
+    if {$gate eq "NULL"} {
+        incr ungated
+        if {$ungated <= 10} {
+            set driver [pin_driver $iterm]
+            set from [expr {$driver eq "NULL" ? "nothing" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+            puts "memory clock pin behind no clock gate: [[$iterm getInst] getName]/[[$iterm getMTerm] getName], driven by $from"
+        }
+    } else {
+        incr gated
+    }
+}
+puts "memory clock pins behind a clock gate: $gated"
+puts "CHECK ungated_memory_clocks $ungated"
 
 # supplies: every power and ground pin of every instance on a net
 set unconnected_supply 0

@@ -29,6 +29,21 @@ run_hook plain_timing
 source flow/common/view_slacks.tcl
 write_view_slacks $work/$mode.reference.txt {slow fast}
 
+# Clock-gating checks at the gates' enable and test-enable pins, worst at each corner
+source flow/common/clock.tcl
+set enable_pins [clock_gate_enable_pins]
+set report [open $work/$mode.gating.txt w]
+puts $report "clock gate enable pins [llength $enable_pins]"
+foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+        set value [expr {[llength $enable_pins] ? [view_slack [list -path_delay $side -scenes $corner -to $enable_pins]] : ""}]
+        set line [format "gating %s %s %s %s" $mode $corner $check [expr {$value eq "" ? "none" : $value}]]
+        puts $report $line
+        puts $line
+    }
+}
+close $report
+
 write_sdc -digits 6 $work/$design.$mode.written.sdc
 
 # The writer's header names the tool and the libraries, and its driving cells name the

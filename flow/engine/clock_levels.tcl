@@ -1,66 +1,11 @@
 # Clock arrival across the levels of the engine: the top's flops, the tiles' flops
 # (clock pin plus the tile's insertion delay) and the SRAM clock pins
 
-# Arrival of a pin's rising clock edge at one corner, midway between early and late,
-# as sign-off's mean arrival counts it (ps).
-proc clock_pin_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clk arrival at [get_full_name $pin] ($corner): $text"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-# Rising-edge max_clock_tree_path of a block's Liberty, as a table of input slew to
-# delay (ps). A scalar value comes back as a single entry at slew 0.
-proc liberty_insertion_table {lib} {
-    set channel [open $lib r]
-    set text [read $channel]
-    close $channel
-    if {![regexp {time_unit : "1(\w+)"} $text -> unit]} { error "$lib gives no time unit" }
-    set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*(index_1\("[^"]*"\);\s*)?values\("([^"]*)"\)} \
-            $text -> template index_text values]} {
-        error "$lib gives no max_clock_tree_path"
-    }
-    set values [lmap value [split $values ,] { expr {[string trim $value] * $scale} }]
-    if {$template eq "scalar"} { return [list 0.0 [lindex $values 0]] }
-    if {$index_text ne ""} {
-        regexp {"([^"]*)"} $index_text -> index
-    } elseif {![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
-        error "$lib: no index_1 for template $template"
-    }
-    set slews [lmap value [split $index ,] { expr {[string trim $value] * $scale} }]
-    if {[llength $slews] != [llength $values]} { error "$lib: max_clock_tree_path has [llength $values] values for [llength $slews] slews" }
-    set table {}
-    foreach slew $slews value $values { lappend table $slew $value }
-    return $table
-}
-
-# Linear interpolation in such a table, held at its ends
-proc table_lookup {table slew} {
-    set previous {}
-    foreach {x y} $table {
-        if {$slew <= $x} {
-            if {![llength $previous]} { return $y }
-            lassign $previous x0 y0
-            return [expr {$y0 + ($y - $y0) * ($slew - $x0) / ($x - $x0)}]
-        }
-        set previous [list $x $y]
-    }
-    return [lindex $table end]
-}
-
 # Writes the table of arrivals for each corner. port_cells are the hit and track port
 # registers, whose largest offset from the mean is given on its own line; a limit is
 # checked by the caller.
 proc report_clock_levels {file corners block_libs port_cells} {
-    set registers {}
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        lappend registers $pin
-    }
-    if {![llength $registers]} { error "no register of clk found" }
+    set registers [register_clock_pins]
     set ports [dict create]
     foreach cell $port_cells { dict set ports [get_full_name $cell] 1 }
 

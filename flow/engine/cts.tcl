@@ -7,19 +7,19 @@ load_stage 3_place
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# The SRAMs come off the clock before the tree and hang on the register tree after it.
-# The tiles stay sinks of the tree. The builder reads each tile's insertion delay from
-# the max_clock_tree_path of its Liberty and reaches the tile's clock pin that much
-# ahead of the top's flops, so that the flops on both sides of a tile boundary see about
-# one mean arrival.
+# The SRAMs' clock gates come off the clock before the tree and hang on the register
+# tree after it, with the SRAMs behind them. The tiles stay sinks of the tree. The
+# builder reads each tile's insertion delay from the max_clock_tree_path of its Liberty
+# and reaches the tile's clock pin that much ahead of the top's flops, so that the flops
+# on both sides of a tile boundary see about one mean arrival.
 set detached [detach_memory_clocks am_tile]
 
 # tree, with clock wires estimated on M5 as behind it (see load_stage)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[run_hook cts_arguments]
-set attached [attach_memory_clocks $detached clk $memory_clock_buffer $memory_clock_levels]
+set attached [attach_memory_clocks $detached clk $memory_clock_buffer $memory_clock_gate $memory_clock_levels]
 global_connect
-puts "memory clock pins on the register tree: $attached"
+puts "memory clock gates on the register tree: $attached"
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
@@ -28,8 +28,11 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# repair behind the tree
+# Gates against the free leaves, before hold repair pads either side
 estimate_parasitics -placement
+report_clock_gates $results/reports/4_cts_clock_gates.txt clk {slow fast}
+
+# repair behind the tree
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin

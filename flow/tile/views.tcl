@@ -43,15 +43,15 @@ if {$stage in {5_route 6_eco}} {
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 
 # Insertion delay of the tree at this corner: the clock port to every register clock
-# pin, late and early, and to the memories' clock pins.
+# pin, late and early, gated registers included, and to the memories' clock pins. The
+# model's max_clock_tree_path at the port's slew is given beside it.
 if {$tree_built} {
     set late {}
     set early {}
-    foreach pin [get_pins -hierarchical */CLK] {
+    foreach pin [register_clock_pins] {
         lappend late [get_property $pin arrival_max_rise]
         lappend early [get_property $pin arrival_min_rise]
     }
-    if {![llength $late]} { error "no register clock pin found" }
     set memory_late {}
     foreach iterm [memory_clock_pins] {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -59,9 +59,10 @@ if {$tree_built} {
     }
     if {![llength $memory_late]} { error "no memory clock pin found" }
     proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-    set line [format "clock insertion %s %s: registers %d, late mean %.1f ps (%.1f to %.1f), early mean %.1f ps; memories %d, late mean %.1f ps (%.1f to %.1f)" \
+    set model [table_lookup [liberty_insertion_table $results/${design}_$corner.lib] [get_property [get_ports clk] slew_max_rise]]
+    set line [format "clock insertion %s %s: registers %d, late mean %.1f ps (%.1f to %.1f), early mean %.1f ps; memories %d, late mean %.1f ps (%.1f to %.1f); model %.1f ps" \
         $stage $corner [llength $late] [mean $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [mean $early] \
-        [llength $memory_late] [mean $memory_late] [tcl::mathfunc::min {*}$memory_late] [tcl::mathfunc::max {*}$memory_late]]
+        [llength $memory_late] [mean $memory_late] [tcl::mathfunc::min {*}$memory_late] [tcl::mathfunc::max {*}$memory_late] $model]
     set report [open $results/reports/clock_insertion_$corner.txt w]
     puts $report $line
     close $report
