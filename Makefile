@@ -216,6 +216,7 @@ final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_ch
 include flow/checks.mk
 include flow/views.mk
 include tools/equivalence.mk
+include tools/gating_equivalence.mk
 include tools/survivors.mk
 
 # Whole sign-off: both levels built to GDS, the sign-off command on each, then the
