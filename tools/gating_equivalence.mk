@@ -6,7 +6,7 @@
 .PHONY: gating-equiv gating-equiv-fails gating-equiv-list gating-sources
 
 GATING_BASE ?= 3fd62ab
-GATING_DIR = $(abspath $(BUILD))/checks/gating
+GATING_DIR = $(abspath $(shell readlink -f $(BUILD)))/checks/gating
 GATING_WALL_S ?= 600
 GATING_THREADS ?= 3
 GATING_HELPER := python3 tools/gating_equivalence.py
