@@ -205,6 +205,7 @@ module am_engine
   // ingress, bottom strip
   ingress u_ingress (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset_n       (bottom_reset_n),
     .port_reset_n  (hit_port_reset_n),
     .enable        (enable),
@@ -485,6 +486,7 @@ module am_engine
   // road merge, spine and band
   road_merge u_road_merge (
     .clk              (clk),
+    .scan_en          (scan_en),
     .reset_n          (band_reset_n),
     .current_parity   (current_parity),
     .road_valid       (road_valid),
@@ -546,9 +548,11 @@ module am_engine
 
   // track pipeline register halfway up the spine, between the band and the top strip
   skid_buffer #(
-    .WIDTH(TRACK_BITS)
+    .WIDTH(TRACK_BITS),
+    .GATED(1'b1)
   ) u_track_pipe (
     .clk      (clk),
+    .scan_en  (scan_en),
     .reset_n  (top_reset_n),
     .in_valid (fitter_out_valid),
     .in_data  (fitter_out_data),
@@ -597,6 +601,7 @@ module am_engine
   // configuration master and registers, bottom strip
   config_master u_config_master (
     .clk            (clk),
+    .scan_en        (scan_en),
     .reset_n        (config_reset_n),
     .request        (apb_request),
     .request_write  (apb_request_write),
@@ -624,6 +629,7 @@ module am_engine
 
   engine_registers u_registers (
     .clk         (clk),
+    .scan_en     (scan_en),
     .reset_n     (registers_reset_n),
     .write       (register_write),
     .index       (register_index),

@@ -8,6 +8,7 @@ module config_master
   import am_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
 
   // crossing from the APB slave
@@ -72,6 +73,9 @@ module config_master
   logic        access_issue;
   logic        clear_pending;
   logic [8:0]  clear_timer;
+  logic        access_clk;
+  logic        response_clk;
+  logic        clear_timer_clk;
 
   sync_cell u_request_sync (
     .clk     (clk),
@@ -202,16 +206,31 @@ module config_master
 
   // Fields are taken once the synchronized request is seen, which the slave
   // holds stable for as long as the request is up.
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      access_write <= request_write;
-      access_address <= request_address;
-      access_wdata <= request_wdata;
-    end
+  clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (state == IDLE),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= request_write;
+    access_address <= request_address;
+    access_wdata <= request_wdata;
   end
 
   // response, held while the acknowledge is up
-  always_ff @(posedge clk) begin
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (!reset_n
+              || state == DECODE
+              || state == COMMAND
+              || (state == WAIT_READ && (read_valid || read_timer == 10'd0))),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (!reset_n) begin
       response_rdata <= '0;
       response_error <= 1'b0;
@@ -256,12 +275,29 @@ module config_master
     end
   end
 
+  // clear timer, loaded on a reset, the clear command or a count
+  clock_gate u_clear_timer_gate (
+    .clk        (clk),
+    .enable     (!reset_n || command_clear || clear_timer != 9'd0),
+    .test_enable(scan_en),
+    .gated_clk  (clear_timer_clk)
+  );
+
+  always_ff @(posedge clear_timer_clk) begin
+    if (!reset_n) begin
+      clear_timer <= '0;
+    end else if (command_clear) begin
+      clear_timer <= CLEAR_CYCLES;
+    end else begin
+      clear_timer <= clear_timer - 9'd1;
+    end
+  end
+
   // clear sequence
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       clear_active <= 1'b0;
       clear_pending <= 1'b0;
-      clear_timer <= '0;
     end else begin
       if (start_clear) begin
         clear_active <= 1'b1;
@@ -269,9 +305,6 @@ module config_master
       end
       if (command_clear) begin
         clear_pending <= 1'b0;
-        clear_timer <= CLEAR_CYCLES;
-      end else if (clear_timer != 9'd0) begin
-        clear_timer <= clear_timer - 9'd1;
       end
       if (clear_active && !clear_pending && clear_timer == 9'd0 && !clear_busy) begin
         clear_active <= 1'b0;

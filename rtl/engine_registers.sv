@@ -1,6 +1,7 @@
 // Engine registers: control, threshold, status and event counters
 module engine_registers (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
 
   // access from the configuration master
@@ -41,6 +42,7 @@ module engine_registers (
   logic [31:0] tag_errors;
   logic [31:0] tracks;
   logic [31:0] events;
+  logic        control_clk;
 
   // The pulses come from the band and the top strip, so they are registered
   // here before they are counted.
@@ -85,23 +87,35 @@ module engine_registers (
     end
   end
 
-  // control and counters
-  always_ff @(posedge clk) begin
+  // CTRL.enable and THRESHOLD, loaded on a reset or a write of either. The reset must
+  // open the gate, since a reset of clk alone has to return both to their reset values.
+  clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (!reset_n || (write && (index == 3'd0 || index == 3'd1))),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       enable <= 1'b0;
       threshold <= 16'hFFFF;
+    end else if (index == 3'd0) begin
+      enable <= wdata[0];
+    end else begin
+      threshold <= wdata[15:0];
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       fit_drops <= '0;
       hit_drops <= '0;
       tag_errors <= '0;
       tracks <= '0;
       events <= '0;
     end else begin
-      if (write && index == 3'd0) begin
-        enable <= wdata[0];
-      end
-      if (write && index == 3'd1) begin
-        threshold <= wdata[15:0];
-      end
       fit_drops <= fit_drops + {31'd0, fit_drop_seen};
       hit_drops <= hit_drops + {29'd0, hit_drop_count};
       tag_errors <= tag_errors + {29'd0, tag_error_count};

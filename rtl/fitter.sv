@@ -135,6 +135,7 @@ module fitter
     .DEPTH (INPUT_DEPTH)
   ) u_input_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (in_valid && !input_full),
     .push_data (input_word),
@@ -161,6 +162,8 @@ module fitter
   logic [2:0]   lookup_tile;
   logic [10:0]  lookup_pattern;
   logic [13:0]  lookup_tag;
+  logic         lookup_request_clk;
+  logic         lookup_road_clk;
 
   road_record_t record_in;
   road_record_t record_head;
@@ -196,8 +199,6 @@ module fitter
       tiles_done <= '0;
       lookup_busy <= 1'b0;
       lookup_valid <= '0;
-      lookup_parity <= '0;
-      lookup_ss <= '0;
       release_valid <= 1'b0;
       release_parity <= 1'b0;
       fit_drop <= 1'b0;
@@ -212,11 +213,6 @@ module fitter
         lookup_busy <= 1'b0;
       end
 
-      if (lookup_start) begin
-        lookup_parity <= {6{current_parity}};
-        lookup_ss <= input_head.definition[59:0];
-      end
-
       if (end_insert) begin
         release_parity <= current_parity;
         current_parity <= !current_parity;
@@ -227,14 +223,37 @@ module fitter
     end
   end
 
-  // road held during the lookup
-  always_ff @(posedge clk) begin
-    if (lookup_start) begin
-      lookup_subsector <= input_head.definition[63:60];
-      lookup_tile <= input_head.tile;
-      lookup_pattern <= input_head.pattern;
-      lookup_tag <= event_tag;
+  // lookup request, loaded on a reset or a lookup start
+  clock_gate u_lookup_request_gate (
+    .clk        (clk),
+    .enable     (!rst_n || lookup_start),
+    .test_enable(scan_en),
+    .gated_clk  (lookup_request_clk)
+  );
+
+  always_ff @(posedge lookup_request_clk) begin
+    if (!rst_n) begin
+      lookup_parity <= '0;
+      lookup_ss <= '0;
+    end else begin
+      lookup_parity <= {6{current_parity}};
+      lookup_ss <= input_head.definition[59:0];
     end
+  end
+
+  // road held during the lookup
+  clock_gate u_lookup_road_gate (
+    .clk        (clk),
+    .enable     (lookup_start),
+    .test_enable(scan_en),
+    .gated_clk  (lookup_road_clk)
+  );
+
+  always_ff @(posedge lookup_road_clk) begin
+    lookup_subsector <= input_head.definition[63:60];
+    lookup_tile <= input_head.tile;
+    lookup_pattern <= input_head.pattern;
+    lookup_tag <= event_tag;
   end
 
   // Waiting records. An end token is only inserted while no lookup is outstanding, so
@@ -266,6 +285,7 @@ module fitter
     .DEPTH (RECORD_DEPTH)
   ) u_record_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (record_push),
     .push_data (record_in),
@@ -296,6 +316,9 @@ module fitter
   logic         issue;
   logic [3:0]   subsector;
   logic [2:0]   row_index;
+  logic         command_clk;
+  logic [2:0]   staging_clk;
+  logic         clear_clk;
 
   // Whether a command takes the memory is registered with it, since it steers the
   // sequencer's issue and so the load enables of every coordinate register.
@@ -309,13 +332,19 @@ module fitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      command_write <= cfg_write;
-      command_row <= cfg_row;
-      command_word <= cfg_word;
-      command_data <= cfg_wdata;
-    end
+  // command fields, loaded on a valid command
+  clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (cfg_valid),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_write <= cfg_write;
+    command_row <= cfg_row;
+    command_word <= cfg_word;
+    command_data <= cfg_wdata;
   end
 
   // Configuration goes first and the clear second, so a read always answers three cycles
@@ -346,14 +375,17 @@ module fitter
     .read_data  (memory_read_data)
   );
 
-  // staging register
-  always_ff @(posedge clk) begin
-    if (command_valid && command_write && command_word != 2'd3) begin
-      for (int w = 0; w < 3; w++) begin
-        if (command_word == 2'(w)) begin
-          staging[32*w +: 32] <= command_data;
-        end
-      end
+  // staging words, each loaded on a write of its word
+  for (genvar w = 0; w < 3; w++) begin : g_staging
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (command_valid && command_write && command_word == 2'(w)),
+      .test_enable(scan_en),
+      .gated_clk  (staging_clk[w])
+    );
+
+    always_ff @(posedge staging_clk[w]) begin
+      staging[32*w +: 32] <= command_data;
     end
   end
 
@@ -372,15 +404,22 @@ module fitter
     end
   end
 
-  // clear
-  always_ff @(posedge clk) begin
+  // clear, loaded on a reset, a start or a row step
+  clock_gate u_clear_gate (
+    .clk        (clk),
+    .enable     (!rst_n || clear_start || (clear_busy && !command_access)),
+    .test_enable(scan_en),
+    .gated_clk  (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (!rst_n) begin
       clear_busy <= 1'b0;
       clear_row <= '0;
     end else if (clear_start) begin
       clear_busy <= 1'b1;
       clear_row <= '0;
-    end else if (clear_busy && !command_access) begin
+    end else begin
       clear_row <= clear_row + 1'b1;
       if (clear_row == 8'hff) begin
         clear_busy <= 1'b0;
@@ -406,6 +445,8 @@ module fitter
   logic [5:0][15:0] coordinate;
   track_label_t       label_in;
   slot_t            issue_slot;
+  logic             road_clk;
+  logic             combination_clk;
 
   assign issue = fitting && !memory_taken;
   assign subsector = road.subsector;
@@ -474,23 +515,48 @@ module fitter
 
   always_ff @(posedge clk) begin
     if (take) begin
-      road <= record_head.fit;
       row_index <= '0;
+    end else if (issue) begin
+      if (row_index == 3'(LAST_ROW)) begin
+        row_index <= '0;
+      end else begin
+        row_index <= row_index + 1'b1;
+      end
+    end
+  end
+
+  // road, loaded on a take
+  clock_gate u_road_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (road_clk)
+  );
+
+  always_ff @(posedge road_clk) begin
+    road <= record_head.fit;
+  end
+
+  // combination, loaded on a take or a row 5 issue
+  clock_gate u_combination_gate (
+    .clk        (clk),
+    .enable     (take || (issue && row_index == 3'(LAST_ROW))),
+    .test_enable(scan_en),
+    .gated_clk  (combination_clk)
+  );
+
+  always_ff @(posedge combination_clk) begin
+    if (take) begin
       combination <= '0;
       hit_index <= '0;
       coordinate <= coordinates(record_head.fit.ss,
                                 record_head.fit.empty,
                                 record_head.fit.fine,
                                 '0);
-    end else if (issue) begin
-      if (row_index == 3'(LAST_ROW)) begin
-        row_index <= '0;
-        combination <= combination + 1'b1;
-        hit_index <= following_index;
-        coordinate <= following_coordinate;
-      end else begin
-        row_index <= row_index + 1'b1;
-      end
+    end else begin
+      combination <= combination + 1'b1;
+      hit_index <= following_index;
+      coordinate <= following_coordinate;
     end
   end
 
@@ -529,6 +595,8 @@ module fitter
   logic [4:0][15:0] combination_parameter;
   logic [15:0]      term;
   logic [15:0]      chi2;
+  logic             term_clk;
+  logic [4:0]       parameter_clk;
 
   fitter_mac u_mac (
     .clk        (clk),
@@ -537,14 +605,30 @@ module fitter
     .value      (value)
   );
 
-  always_ff @(posedge clk) begin
-    if (slot[VALUE_SLOT].row) begin
-      if (slot[VALUE_SLOT].index == 3'(LAST_ROW)) begin
-        term <= value;
-        combination_parameter <= parameter_value;
-      end else begin
-        parameter_value[slot[VALUE_SLOT].index] <= value;
-      end
+  // term and parameters of a combination, loaded on its row 5 value
+  clock_gate u_term_gate (
+    .clk        (clk),
+    .enable     (slot[VALUE_SLOT].row && slot[VALUE_SLOT].index == 3'(LAST_ROW)),
+    .test_enable(scan_en),
+    .gated_clk  (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term <= value;
+    combination_parameter <= parameter_value;
+  end
+
+  // parameter values, each loaded on the value of its row
+  for (genvar p = 0; p < 5; p++) begin : g_parameter
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (slot[VALUE_SLOT].row && slot[VALUE_SLOT].index == 3'(p)),
+      .test_enable(scan_en),
+      .gated_clk  (parameter_clk[p])
+    );
+
+    always_ff @(posedge parameter_clk[p]) begin
+      parameter_value[p] <= value;
     end
   end
 
@@ -580,15 +664,22 @@ module fitter
   logic             end_waiting;
   logic             end_held;
   logic             end_done;
+  logic             best_clk;
 
   assign combination_done = slot[CHI2_SLOT].row && slot[CHI2_SLOT].index == 3'(LAST_ROW);
 
-  always_ff @(posedge clk) begin
-    if (combination_done && (slot[CHI2_SLOT].first || chi2 < best_chi2)) begin
-      best_chi2 <= chi2;
-      best_parameter <= combination_parameter;
-      best_pass <= chi2 <= threshold_copy;
-    end
+  // best combination, loaded when a combination beats it
+  clock_gate u_best_gate (
+    .clk        (clk),
+    .enable     (combination_done && (slot[CHI2_SLOT].first || chi2 < best_chi2)),
+    .test_enable(scan_en),
+    .gated_clk  (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_chi2 <= chi2;
+    best_parameter <= combination_parameter;
+    best_pass <= chi2 <= threshold_copy;
   end
 
   // The end word waits one cycle more than a track, so that a token riding on a road's
@@ -623,6 +714,7 @@ module fitter
     .DEPTH (OUTPUT_DEPTH)
   ) u_label_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (take || end_ride),
     .push_data (label_in),
@@ -687,6 +779,7 @@ module fitter
     .DEPTH (OUTPUT_DEPTH)
   ) u_output_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (queue_push),
     .push_data (queue_word),

@@ -4,6 +4,7 @@ module fitter_fifo #(
   parameter int DEPTH = 4
 ) (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst_n,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -17,19 +18,25 @@ module fitter_fifo #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH+1);
 
-  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [DEPTH-1:0]        occupied;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]        entry_clk;
 
   // Every free entry loads push_data in every cycle, so the tail holds the word in
   // the cycle it is pushed. The load enables are then registers of their own and do
   // not wait for the push decision. A push into a full queue is never made.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (!occupied[index]) begin
-        entries[index] <= push_data;
-      end
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (!occupied[index]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      entries[index] <= push_data;
     end
   end
 

@@ -39,6 +39,8 @@ module hit_store
   logic [2:0]   missing_layer;
   logic [23:0]  layer_count;
   logic [287:0] layer_fine;
+  logic [1:0]   tag_clk;
+  logic         odd_tag;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
     assign lane_valid[layer] = lane[LANE_BITS*layer+LANE_VALID];
@@ -78,13 +80,19 @@ module hit_store
 
   // Every valid lane in one cycle belongs to the same event, so any of them
   // gives the parity that the tag belongs to.
-  always_ff @(posedge clk) begin
-    if (|lane_valid) begin
-      if (|(lane_valid & lane_parity)) begin
-        half_tag[TAG_BITS +: TAG_BITS] <= side[49:36];
-      end else begin
-        half_tag[0 +: TAG_BITS] <= side[49:36];
-      end
+  assign odd_tag = |(lane_valid & lane_parity);
+
+  // tag of each half, loaded on a valid lane of its parity
+  for (genvar half = 0; half < 2; half++) begin : g_tag
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     ((|lane_valid) && odd_tag == 1'(half)),
+      .test_enable(scan_en),
+      .gated_clk  (tag_clk[half])
+    );
+
+    always_ff @(posedge tag_clk[half]) begin
+      half_tag[TAG_BITS*half +: TAG_BITS] <= side[49:36];
     end
   end
 

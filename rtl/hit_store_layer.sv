@@ -45,7 +45,7 @@ module hit_store_layer
   } state_t;
 
   // input queue
-  logic [18:0] queue [16];
+  logic [15:0][18:0] queue;
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [4:0]  queue_count;
@@ -66,7 +66,7 @@ module hit_store_layer
   logic [6:0]  list_row_index;
   logic [63:0] list_row;
   logic [3:0]  list_count;
-  logic [7:0]  next_free [2];
+  logic [1:0][7:0] next_free;
   logic [255:0] row_valid;
   logic        store_done;
 
@@ -95,6 +95,18 @@ module hit_store_layer
   logic        directory_step;
   logic        list_step;
   logic        new_superstrip;
+  logic        store_write;
+
+  // gated clocks
+  logic [15:0] queue_entry_clk;
+  logic [1:0]  half_clk;
+  logic        current_clk;
+  logic        row_group_clk;
+  logic        directory_row_clk;
+  logic        list_row_clk;
+  logic        lookup_first_clk;
+  logic        lookup_second_clk;
+  logic        result_clk;
 
   // input queue
   assign queue_head = queue[queue_read];
@@ -127,9 +139,17 @@ module hit_store_layer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      queue[queue_write] <= {word_parity, word_last, word_empty, word_fine, word_ss};
+  // queue entries, one gate each, loaded on a write of the entry
+  for (genvar entry = 0; entry < 16; entry++) begin : g_queue_entry
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (word_valid && queue_write == 4'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (queue_entry_clk[entry])
+    );
+
+    always_ff @(posedge queue_entry_clk[entry]) begin
+      queue[entry] <= {word_parity, word_last, word_empty, word_fine, word_ss};
     end
   end
 
@@ -168,15 +188,13 @@ module hit_store_layer
   end
 
   assign current_row_valid = current_row_group[current_ss[5:3]];
+  assign store_write = (state == DECIDE) && store_done && !drop;
 
   // store sequence
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
       end_of_event <= 2'b00;
-      next_free[0] <= '0;
-      next_free[1] <= '0;
-      row_valid <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -203,10 +221,6 @@ module hit_store_layer
           end else if (!new_superstrip && list_step) begin
             state <= LIST_WAIT;
           end
-          if (store_done && !drop) begin
-            row_valid[{current_parity, current_ss[9:3]}] <= 1'b1;
-            next_free[current_parity] <= next_free[current_parity] + 8'd1;
-          end
         end
 
         LIST_WAIT: begin
@@ -226,36 +240,90 @@ module hit_store_layer
 
       if (release_valid) begin
         end_of_event[release_parity] <= 1'b0;
-        next_free[release_parity] <= '0;
-        if (release_parity) begin
-          row_valid[255:128] <= '0;
-        end else begin
-          row_valid[127:0] <= '0;
-        end
       end
     end
   end
 
+  // row valid bits and free pointer of each half, loaded on a reset, a store or a release
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (!reset_n
+                || (store_write && current_parity == 1'(half))
+                || (release_valid && release_parity == 1'(half))),
+      .test_enable(scan_en),
+      .gated_clk  (half_clk[half])
+    );
+
+    // Each half is written through a fixed part-select. A row index into the whole
+    // vector makes synthesis load all 256 bits on both gated clocks, and one half's
+    // update is then lost when both halves load in the same cycle.
+    always_ff @(posedge half_clk[half]) begin
+      if (!reset_n || (release_valid && release_parity == 1'(half))) begin
+        next_free[half] <= '0;
+        row_valid[128*half +: 128] <= '0;
+      end else begin
+        row_valid[128*half +: 128] <= row_valid[128*half +: 128] | (128'd1 << current_ss[9:3]);
+        next_free[half] <= next_free[half] + 8'd1;
+      end
+    end
+  end
+
+  // current word, loaded on a pop
+  clock_gate u_current_gate (
+    .clk        (clk),
+    .enable     (queue_pop),
+    .test_enable(scan_en),
+    .gated_clk  (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    {current_parity, current_last, current_ss} <= {queue_head[18], queue_head[17], queue_head[9:0]};
+    current_fine <= queue_head[15:10];
+  end
+
+  // The row's valid bit is picked in two steps: the group of eight rows while the
+  // directory is addressed, then the row while it is read.
+  clock_gate u_row_group_gate (
+    .clk        (clk),
+    .enable     (state == DIR_READ),
+    .test_enable(scan_en),
+    .gated_clk  (row_group_clk)
+  );
+
+  always_ff @(posedge row_group_clk) begin
+    current_row_group <= row_valid[{current_parity, current_ss[9:6], 3'b000} +: 8];
+  end
+
+  // directory row, loaded in DIR_WAIT
+  clock_gate u_directory_row_gate (
+    .clk        (clk),
+    .enable     (state == DIR_WAIT),
+    .test_enable(scan_en),
+    .gated_clk  (directory_row_clk)
+  );
+
+  always_ff @(posedge directory_row_clk) begin
+    directory_row <= current_row_valid ? directory_read_data : 64'd0;
+    directory_entry <= current_row_valid ? directory_read_data[8*current_ss[2:0] +: 8] : 8'd0;
+  end
+
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      {current_parity, current_last, current_ss} <= {queue_head[18], queue_head[17], queue_head[9:0]};
-      current_fine <= queue_head[15:10];
-    end
-    // The row's valid bit is picked in two steps: the group of eight rows while the
-    // directory is addressed, then the row while it is read.
-    if (state == DIR_READ) begin
-      current_row_group <= row_valid[{current_parity, current_ss[9:6], 3'b000} +: 8];
-    end
-    if (state == DIR_WAIT) begin
-      directory_row <= current_row_valid ? directory_read_data : 64'd0;
-      directory_entry <= current_row_valid ? directory_read_data[8*current_ss[2:0] +: 8] : 8'd0;
-    end
     if (state == DECIDE) begin
       list_row_index <= directory_entry[6:0];
     end
-    if (state == LIST_WAIT) begin
-      list_row <= list_read_data;
-    end
+  end
+
+  // hit-list row, loaded in LIST_WAIT
+  clock_gate u_list_row_gate (
+    .clk        (clk),
+    .enable     (state == LIST_WAIT),
+    .test_enable(scan_en),
+    .gated_clk  (list_row_clk)
+  );
+
+  always_ff @(posedge list_row_clk) begin
+    list_row <= list_read_data;
   end
 
   // lookup sequence
@@ -281,27 +349,51 @@ module hit_store_layer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      lookup_entry_1 <= lookup_ss[2:0];
-      lookup_row_1 <= {lookup_parity, lookup_ss[9:3]};
-    end
-    // The row's valid bit is picked from the registered row, so the fitter's far
+  // lookup stage 1
+  clock_gate u_lookup_first_gate (
+    .clk        (clk),
+    .enable     (lookup_valid),
+    .test_enable(scan_en),
+    .gated_clk  (lookup_first_clk)
+  );
+
+  always_ff @(posedge lookup_first_clk) begin
+    lookup_entry_1 <= lookup_ss[2:0];
+    lookup_row_1 <= {lookup_parity, lookup_ss[9:3]};
+  end
+
+  // lookup stage 2
+  clock_gate u_lookup_second_gate (
+    .clk        (clk),
+    .enable     (lookup_stage[1]),
+    .test_enable(scan_en),
+    .gated_clk  (lookup_second_clk)
+  );
+
+  // The row's valid bit is picked from the registered row, so the fitter's far
     // lookup register drives no 256-way select, and in two steps: the group of eight
     // rows while the directory is read, then the row while the hit list is read. The
     // bits cannot change in between: stores and releases then touch the other half
     // only. The hit list is read at the unmasked entry, which is harmless, since the
-    // answer of an invalid row is zero.
-    if (lookup_stage[1]) begin
-      lookup_parity_2 <= lookup_row_1[7];
-      lookup_group_2 <= row_valid[{lookup_row_1[7:3], 3'b000} +: 8];
-      lookup_entry_2 <= directory_read_data[8*lookup_entry_1 +: 8];
-    end
-    if (lookup_stage[3]) begin
-      result_hit <= lookup_hit_3 && list_read_data[51:48] != 4'd0;
-      result_count <= lookup_hit_3 ? list_read_data[51:48] : 4'd0;
-      result_fine <= lookup_hit_3 ? list_read_data[47:0] : 48'd0;
-    end
+  // answer of an invalid row is zero.
+  always_ff @(posedge lookup_second_clk) begin
+    lookup_parity_2 <= lookup_row_1[7];
+    lookup_group_2 <= row_valid[{lookup_row_1[7:3], 3'b000} +: 8];
+    lookup_entry_2 <= directory_read_data[8*lookup_entry_1 +: 8];
+  end
+
+  // lookup answer, loaded in stage 3
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (lookup_stage[3]),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_hit <= lookup_hit_3 && list_read_data[51:48] != 4'd0;
+    result_count <= lookup_hit_3 ? list_read_data[51:48] : 4'd0;
+    result_fine <= lookup_hit_3 ? list_read_data[47:0] : 48'd0;
   end
 
   // directory port
@@ -317,7 +409,7 @@ module hit_store_layer
     end
     if (!lookup_valid) begin
       directory_address = {current_parity, current_ss[9:3]};
-      if (state == DECIDE && store_done && !drop) begin
+      if (store_write) begin
         directory_enable = 1'b1;
         directory_write = 1'b1;
       end

@@ -8,6 +8,7 @@ module ingress
   import am_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
   input  logic         port_reset_n,
   input  logic         enable,
@@ -64,6 +65,7 @@ module ingress
   logic [77:0] lane_fields;
   logic [35:0] fine_out;
   logic [13:0] tag_out;
+  logic        event_tag_clk;
 
   // layer buffers
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
@@ -169,9 +171,18 @@ module ingress
   always_ff @(posedge clk) begin
     older_pair_seen <= older_pair;
     equal_first_seen <= equal_first;
-    if (state == CHECK_TAGS) begin
-      event_tag <= head_tag[0];
-    end
+  end
+
+  // event tag, loaded in CHECK_TAGS
+  clock_gate u_event_tag_gate (
+    .clk        (clk),
+    .enable     (state == CHECK_TAGS),
+    .test_enable(scan_en),
+    .gated_clk  (event_tag_clk)
+  );
+
+  always_ff @(posedge event_tag_clk) begin
+    event_tag <= head_tag[0];
   end
 
   // ingress register

@@ -5,6 +5,7 @@ module road_merge
   import am_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
   input  logic         current_parity,
 
@@ -71,10 +72,12 @@ module road_merge
       road_definition[DEF_BITS*tile +: DEF_BITS]
     };
 
+    // The tile outputs cross the tile boundary here, so these keep the free clock.
     skid_buffer #(
       .WIDTH(WIDTH)
     ) u_skid (
       .clk      (clk),
+      .scan_en  (scan_en),
       .reset_n  (reset_n),
       .in_valid (road_valid[tile]),
       .in_data  (road_word),
@@ -106,9 +109,11 @@ module road_merge
     );
 
     skid_buffer #(
-      .WIDTH(WIDTH)
+      .WIDTH(WIDTH),
+      .GATED(1'b1)
     ) u_output (
       .clk      (clk),
+      .scan_en  (scan_en),
       .reset_n  (reset_n),
       .in_valid (group_valid[group]),
       .in_data  (group_data[WIDTH*group +: WIDTH]),

@@ -35,6 +35,7 @@ module track_output
     .SELECT_COPIES(8)
   ) u_skid (
     .clk      (clk),
+    .scan_en  (1'b0),
     .reset_n  (reset_n),
     .in_valid (in_valid),
     .in_data  (in_data),
