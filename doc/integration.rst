@@ -177,8 +177,6 @@ Open items
 =================================  ==========================================================
 Item                               State
 =================================  ==========================================================
-Unconstrained ``apb_paddr[1:0]``   Their input buffers read nothing, so the flow's constraint
-                                   check lists them as unconstrained endpoints.
 M4.W.3 markers on the tile's       Sign-off draws the pins of only the level it judges. The
 register-file supply pins          tile's power vias onto the register files' M4 supply pins
                                    take the pins' 0.096 um height, which M4.W.3 forbids for a
