@@ -7,7 +7,8 @@ clock and power plans, and the design's own hazards. Each row below is a case th
 broke the plan, with the fix the specification now carries and the test or run that
 covers it. Rows R1 to R8 come from the first pass over the plan, rows S1 to S6 from a
 second pass, and rows R9 and R10 from the check of the first routed tile against the
-area target.
+area target. Rows P1 to P5 come from the review of the clock gating that recovers power
+in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,56 @@ area target.
      - The bus plan follows the tile. The die area goals were set for the resized
        outline.
      - The die area goals of both levels in sign-off.
+   * - P1
+     - If the bitmap bank's boundary and forwarding stages (``granted_first``,
+       ``modify_first``, ``modify_near``, ``modify_far``) were gated by the grant, then
+       when the last ID of one event and the first ID of the next hit the same word, with
+       an idle cycle at the boundary, the old event's masks are forwarded into the new
+       event. A false road fires or a real one is lost.
+     - serious
+     - These stages load in every cycle and stay on the free clock, as the rule for
+       register groups in the specification (Clocks) says.
+     - The sequential proof of ``tile_bank`` against release 1.0 with the gates read as
+       enables (``make gating-equiv``), which holds every register's load condition to
+       the old one.
+   * - P2
+     - A group with a synchronous reset, gated by its load condition alone, takes no
+       reset edge. After a reset of ``clk`` alone in mid-traffic, CTRL.enable and
+       THRESHOLD keep their old values.
+     - serious
+     - Such a group's gate opens on the reset as well as on a load.
+     - The reset-domain bench (``make reset-domains``), which resets each domain alone
+       in mid-traffic at its minimum length and reads every register back, and fails
+       with either reset removed (``make reset-domains-fails``), and the proofs of
+       ``make gating-equiv``.
+   * - P3
+     - The top's clock step took every macro clock pin off its net and hung it on a
+       buffer of the free tree. With the gate inside the memory wrapper, the macro
+       would go back on the free clock without a message, the gate would drive nothing,
+       and the netlist would no longer match the RTL.
+     - serious
+     - The step moves the gate's clock pin instead, and the final flow check fails when
+       a macro clock pin is driven by anything but a clock gate.
+     - The final flow check (``ungated_memory_clocks``), which fails on the release 1.0
+       engine with 13 pins (``make final-check-fails``), and sign-off's equivalence of
+       the routed netlist with the RTL.
+   * - P4
+     - A gate in front of the tile's input and output registers, the spine stations,
+       the road merge's tile buffers or the hit, track and APB port registers delays
+       their clock by the gate, and the arrival band of 30 ps across the tile boundaries
+       and the port budgets lose that margin.
+     - moderate
+     - Boundary and port registers stay on the free clock.
+     - The top's clock step report of the port registers against the mean arrival,
+       flat timing across both levels, and sign-off's clocks and slack groups.
+   * - P5
+     - The shift constraints held ``scan_en`` at 1 on the port. The timer then passes no
+       clock edge through a gate whose test enable is held at 1, so every gated register
+       and memory (157 clock pins at the top) went untimed in shift mode while the
+       report still said met.
+     - serious
+     - The shift constraints hold ``scan_en`` at the scan flops' SE pins only, and flat
+       timing fails when any register or memory clock pin is unclocked or sits behind a
+       gate held open, in either mode.
+     - Flat timing (``make flat-timing``, no unclocked pin in any session) and
+       ``make flat-timing-unclocked-fails``, which puts the old case back and fails.

@@ -16,16 +16,16 @@ am_engine,synth_cells,58888
 am_engine,timed_endpoints,63402
 am_engine,wire_length_um,726830
 am_tile,bench_bitmap_updates,4
-am_tile,cell_area_um2,5996.62
+am_tile,cell_area_um2,5579.45
 am_tile,core_area_um2,34936
 am_tile,die_area_um2,34936
 am_tile,excepted_endpoints,2560
 am_tile,exceptions,4
-am_tile,hold_slack_ns,0.012305
+am_tile,hold_slack_ns,0.012044
 am_tile,multicycles,3
 am_tile,period_ns,0.7407
-am_tile,power_mw,108.507
-am_tile,setup_slack_ns,0.056761
-am_tile,synth_cells,34148
-am_tile,timed_endpoints,35672
-am_tile,wire_length_um,336786
+am_tile,power_mw,33.0628
+am_tile,setup_slack_ns,0.03583
+am_tile,synth_cells,29935
+am_tile,timed_endpoints,36803
+am_tile,wire_length_um,314502

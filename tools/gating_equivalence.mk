@@ -27,6 +27,7 @@ GATING_BOXES_am_engine ?= am_tile
 # The tile's queue entries are packed now, so they pair by behaviour rather than by
 # name, and the proof took 12 minutes on three threads.
 GATING_WALL_S_am_tile ?= 1800
+GATING_WALL_S_am_engine ?= 2400
 
 # Both sides are lowered to gate cells in the same way, with every x of the RTL read as 0.
 GATING_LOWER := yosys -q
