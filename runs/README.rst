@@ -146,6 +146,21 @@ ci-4                both levels    CI          -       -        -       -       
                                                                                                            pass in 28 m 58 s, ``ci/ci_4.txt``
 survivors-3         am_tile        equiv.      -       -        -       -         -                        `survivors.rst`_: survivor 7 with the
                                                                                                            memory's model, an hour: undecided
+tile-flow-8         am_tile        detail rt.  +31.9   0        +12.1   0         0      59.1% util.       `clock_gating.rst`_: 377 clock gates,
+                                                                                                           memory and register groups
+tile-signoff-5      am_tile        sign-off    +35.8   0        +12.0   -         0                        whole run, 28 passed, record failed on
+                                                                                                           the 1.0 figures (renewed); 33.1 mW
+engine-mutants-5    am_engine      mutants     -       -        -       -         -                        `clock_gating.rst`_: no-mutant check
+                                                                                                           failed (row flags written whole from
+                                                                                                           two gated clocks); fixed
+route-engine-7      am_engine      detail rt.  +9.5    0        +12.9   0         0                        `clock_gating.rst`_: 214 clock gates,
+                                                                                                           5,761 hold buffers at the tree
+engine-power-1      am_engine      power       -       -        -       -         -                        `clock_gating.rst`_: 307.4 mW (969.1)
+flat-8              both levels    flat        +17.4   0        +12.1   -         -                        both modes and corners, no unclocked
+                                                                                                           clock pin
+gating-proof-1      both levels    equiv.      -       -        -       -         -                        `clock_gating.rst`_: 19 of 20 changed
+                                                                                                           modules proved against 1.0, am_engine
+                                                                                                           undecided at 600 s
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
@@ -156,3 +171,4 @@ survivors-3         am_tile        equiv.      -       -        -       -       
 .. _release.rst: release.rst
 .. _resize.rst: resize.rst
 .. _survivors.rst: survivors.rst
+.. _clock_gating.rst: clock_gating.rst
