@@ -230,8 +230,8 @@ RELEASE ?=
 SIGNOFF_CHECK_VARS = THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 \
   SIM_TILE_NETLIST=$(TILE_DIR)/$(TILE_LAST_STAGE).v ENGINE_SCAN_STAGE=$(ENGINE_LAST_STAGE)
 SIGNOFF_PARTS := final-check-tile final-check-engine check-floorplan checks views views-sdc-check scan-tile scan-engine \
-  xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist reset-domains signoff-tile signoff-engine \
-  abstract-markers
+  xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist reset-domains gate-latches signoff-tile \
+  signoff-engine abstract-markers
 
 # $(1) level: prints the verdict of its last whole run, or nothing
 signoff_verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \

@@ -1,7 +1,7 @@
 # Scan shift simulation of the layout netlists and four-state reset checks
 
 .PHONY: sims scan-tile scan-engine scan-fails xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist \
-  xcheck-fails reset-domains reset-domains-fails
+  xcheck-fails reset-domains reset-domains-fails gate-latches gate-latches-fails
 
 SIM_BUILD := $(BUILD)/own_sims
 SIM_TILE_NETLIST ?= $(FLOW_BUILD)/am_tile/5_route.v
@@ -159,4 +159,66 @@ reset-domains-fails:
 	done
 
 sims: scan-tile scan-engine scan-fails xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist xcheck-fails \
-  reset-domains reset-domains-fails
+  reset-domains reset-domains-fails gate-latches gate-latches-fails
+
+# Clock gate latches after the minimum resets, on the RTL with the gate's model and on
+# the last netlists with the kit's cells
+GATE_LATCHES_DIR := $(SIM_BUILD)/gate_latches
+GATE_LATCHES_BENCH := verif/gate_latches_tb.sv
+GATE_RTL_BIND := verif/gate_latches_rtl.sv
+GATE_CELL_BIND := verif/gate_latches_cells.sv
+GATE_TILE_NETLIST ?= $(FLOW_BUILD)/am_tile/$(TILE_LAST_STAGE).v
+GATE_ENGINE_NETLIST ?= $(FLOW_BUILD)/am_engine/$(ENGINE_LAST_STAGE).v
+
+# $(1) log: passes on a clean exit with the bench's PASS line
+gate_latches_result = status=$$?; grep -E '^(FAIL|gates bound|gate latches)' $(1); test $$status -eq 0 && grep -q '^gate latches: PASS' $(1)
+# $(1) netlist: its gate cells, or its tiles
+gate_cells = $$(grep -cE '^\s*ICG\w+_ASAP7_75t_(R|L|SL)\s' $(1))
+tile_instances = $$(grep -cE '^\s*am_tile\s' $(1))
+
+gate-latches: $(CELL_LIBRARIES)
+	@mkdir -p $(GATE_LATCHES_DIR)
+	$(call sim_bench,gate_latches_tb,ENGINE=0,,$(RTL_MODELS) $(SIM_TILE_RTL) $(GATE_LATCHES_BENCH) $(GATE_RTL_BIND)) \
+	  > $(GATE_LATCHES_DIR)/tile_rtl.log 2>&1; $(call gate_latches_result,$(GATE_LATCHES_DIR)/tile_rtl.log)
+	$(call sim_bench,gate_latches_tb,ENGINE=1,,$(RTL_MODELS) $(SIM_ENGINE_RTL) $(GATE_LATCHES_BENCH) $(GATE_RTL_BIND)) \
+	  > $(GATE_LATCHES_DIR)/engine_rtl.log 2>&1; $(call gate_latches_result,$(GATE_LATCHES_DIR)/engine_rtl.log)
+	gates=$(call gate_cells,$(GATE_TILE_NETLIST)); \
+	  $(call sim_netlist,gate_latches_tb,ENGINE=0 GATES=$$gates,,$(MACRO_MODELS) $(GATE_TILE_NETLIST) $(GATE_LATCHES_BENCH) \
+	  $(GATE_CELL_BIND),$(CELL_LIBRARIES)) > $(GATE_LATCHES_DIR)/tile_netlist.log 2>&1; \
+	  $(call gate_latches_result,$(GATE_LATCHES_DIR)/tile_netlist.log)
+	gates=$$(( $(call gate_cells,$(GATE_ENGINE_NETLIST)) + $(call tile_instances,$(GATE_ENGINE_NETLIST)) * $(call gate_cells,$(GATE_TILE_NETLIST)) )); \
+	  $(call sim_netlist,gate_latches_tb,ENGINE=1 GATES=$$gates,,$(MACRO_MODELS) $(GATE_TILE_NETLIST) $(GATE_ENGINE_NETLIST) \
+	  $(GATE_LATCHES_BENCH) $(GATE_CELL_BIND),$(CELL_LIBRARIES)) > $(GATE_LATCHES_DIR)/engine_netlist.log 2>&1; \
+	  $(call gate_latches_result,$(GATE_LATCHES_DIR)/engine_netlist.log)
+
+# A tile whose oldest-event gate also takes an unreset register must fail and name that
+# gate, and so must the engine with rst_n low for 4 cycles and the tile netlist with 1.
+GATE_LATCHES_BAD_DIR := $(GATE_LATCHES_DIR)/bad
+gate-latches-fails: $(CELL_LIBRARIES)
+	@mkdir -p $(GATE_LATCHES_BAD_DIR)
+	awk '/^  clock_gate u_oldest_gate \($$/ {print "  logic oldest_hold;"; print ""; \
+	  print "  always_ff @(posedge clk) oldest_hold <= oldest_hold;"; print ""} \
+	  {sub(/\(reset \|\| send_last\),$$/, "(reset || send_last || oldest_hold),"); print}' \
+	  rtl/tile_road.sv > $(GATE_LATCHES_BAD_DIR)/tile_road.sv
+	@test $$(grep -c oldest_hold $(GATE_LATCHES_BAD_DIR)/tile_road.sv) -eq 3 || { echo "no enable of u_oldest_gate found to spoil"; exit 1; }
+	@log=$(GATE_LATCHES_BAD_DIR)/tile_rtl.log; \
+	  if $(call sim_bench,gate_latches_tb,ENGINE=0,,$(RTL_MODELS) $(filter-out rtl/tile_road.sv,$(SIM_TILE_RTL)) \
+	    $(GATE_LATCHES_BAD_DIR)/tile_road.sv $(GATE_LATCHES_BENCH) $(GATE_RTL_BIND)) > $$log 2>&1; then \
+	    grep -E '^(FAIL|gate latches)' $$log; echo "the check passed a gate on an unreset enable"; exit 1; fi; \
+	  grep -q '^FAIL .*\.u_road\.u_oldest_gate\.' $$log || { tail -5 $$log; echo "the bad tile failed without naming u_oldest_gate"; exit 1; }; \
+	  grep -E '^(FAIL|gate latches)' $$log; \
+	  echo "the gate on an unreset enable failed the check as it should"
+	@log=$(GATE_LATCHES_BAD_DIR)/engine_short_reset.log; \
+	  if $(call sim_bench,gate_latches_tb,ENGINE=1 CORE_RESET_CYCLES=4,,$(RTL_MODELS) $(SIM_ENGINE_RTL) $(GATE_LATCHES_BENCH) \
+	    $(GATE_RTL_BIND)) > $$log 2>&1; then \
+	    grep -E '^(FAIL|gate latches)' $$log; echo "the check passed the engine after 4 cycles of reset"; exit 1; fi; \
+	  grep -q '^gate latches: FAIL' $$log || { tail -5 $$log; echo "the short engine reset ended without a result"; exit 1; }; \
+	  grep -E '^FAIL' $$log | head -3; grep '^gate latches' $$log; \
+	  echo "the engine after 4 cycles of reset failed the check as it should"
+	@log=$(GATE_LATCHES_BAD_DIR)/tile_netlist_short_reset.log; gates=$(call gate_cells,$(GATE_TILE_NETLIST)); \
+	  if $(call sim_netlist,gate_latches_tb,ENGINE=0 CORE_RESET_CYCLES=1 GATES=$$gates,,$(MACRO_MODELS) \
+	    $(GATE_TILE_NETLIST) $(GATE_LATCHES_BENCH) $(GATE_CELL_BIND),$(CELL_LIBRARIES)) > $$log 2>&1; then \
+	    grep -E '^(FAIL|gate latches)' $$log; echo "the check passed the tile netlist after 1 cycle of reset"; exit 1; fi; \
+	  grep -q '^gate latches: FAIL' $$log || { tail -5 $$log; echo "the short tile reset ended without a result"; exit 1; }; \
+	  grep -E '^FAIL' $$log | head -3; grep '^gate latches' $$log; \
+	  echo "the tile netlist after 1 cycle of reset failed the check as it should"
