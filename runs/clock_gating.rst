@@ -107,10 +107,11 @@ Checks of the gating
 =========================================  ==================================================
 Check                                      Result
 =========================================  ==================================================
-``make gating-equiv`` (gating-proof-1)     19 of the 20 changed modules proved equal to
-                                           release 1.0 with the gates read as enables,
-                                           registers paired one to one; ``am_engine``
-                                           undecided at 600 s
+``make gating-equiv`` (gating-proof-1,     all 20 changed modules proved equal to release 1.0
+gating-proof-2)                            with the gates read as enables, registers paired
+                                           one to one; ``am_engine`` was undecided at 600 s
+                                           and proved in 1,279 s with its own budget of
+                                           2,400 s, ``am_tile`` in 868 s
 ``make gating-equiv-fails``                an inverted gate enable is found (exit 1)
 ``make reset-domains``                     pass, 1,122 checks; ``-fails`` fails both copies
                                            (THRESHOLD and CTRL.enable without reset)
@@ -123,10 +124,11 @@ mutants                                    tile 28 of 30, control 20 of 20; top 
                                            control 17 of 20
 =========================================  ==================================================
 
-Mutants on the gates. Every mutant drawn on a register gate's enable in the tile was
-caught. At the top one survives: survivor 27, the enable of the hit store's list row
-gate on layer 0 stuck at 1. With it, ``list_row`` reloads from the list SRAM's read
-data in every cycle, which shows only when a lookup reads that SRAM while a store waits
-to write, and no bench run does that on layer 0. A check in the design's own checker
-modules cannot kill it, because the mutant step reads the RTL without its assertions, so
-it stays listed as a survivor.
+Mutants on the gates. No mutant on a gate survives in the draws of tile-signoff-5 and
+engine-signoff-7, and an earlier draw left one at the top (``survivors.rst``, Release
+1.1).
+
+engine-signoff-7 ran every group of the top's sign-off but drc on the gated layout
+(27 passed). It failed only ``levels``, because the tile's whole run tile-signoff-5 had
+failed its record of release 1.0's figures. Sign-off setup slack +17.2 ps, hold
++12.7 ps, 307.4 mW. Its figures were written to ``runs/signoff.csv``.

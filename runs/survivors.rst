@@ -75,3 +75,46 @@ survivors-3).
 Left unchecked: the stretcher and the lowering to gate cells are part of both sides, so
 a fault in either would hide from the check, and the memory boxes let the checker pick
 any read data, which can only add differences.
+
+Release 1.1
+-----------
+
+The clock gates changed the RTL that the draw is taken from, so release 1.1's draws
+differ from 1.0's, and the numbers above name 1.0's mutants only. The targets ``make
+survivor-N`` still check 1.0's numbers and were not run on 1.1. Both levels pass their
+bars on the gated RTL: the tile 28 of 30 and 20 of 20 in control logic (tile-signoff-5),
+the top 28 of 30 and 17 of 20 (engine-signoff-7). The survivors, each argued only:
+
+========  ==========  =========================================================  =================================
+Survivor  Level       Mutant                                                     Why no run catches it
+========  ==========  =========================================================  =================================
+6         tile        bit 0 of the arbiter's reset value of ``above_last``       it changes only which request
+                      inverted (``tile_arbiter.sv``)                             the round-robin arbiter favours
+                                                                                 in its first grant after reset
+12        tile        bit 4 of layer 3's overflow link stuck at 0                no case links a bin 16 rows or
+                      (``tile_lookup.sv``)                                       more from its home row
+5         top         ``queue_room`` of bank 2 in tile 3 stuck at 1              shows only when that bank's road
+                      (``tile_bank.sv``)                                         queue is full, which the top's
+                                                                                 workload never reaches there
+16        top         the reset of layer 0's ingress buffer stuck off in the     as 1.0's survivor 15
+                      logic of layer 5's ``ready`` (``ingress_layer.sv``)
+92        top         ``!equal_first_seen`` stuck at 1 (``ingress.sv``)          as 1.0's survivor 93
+101       top         ``near_limit`` of bank 3 in tile 7 stuck at 0              as 1.0's survivor 105
+                      (``tile_bank.sv``)
+104       top         the reset value of ``modify_valid`` inverted               as 1.0's survivor 108
+                      (``tile_bank.sv``)
+106       top         ``filled[7]`` of tile 0's crossbar queue for layer 0,      shows only when that queue holds
+                      bank 3, stuck at 0 in the lookup's room test               eight IDs, which the top's
+                      (``tile_lookup.sv``)                                       workload never reaches there
+========  ==========  =========================================================  =================================
+
+No mutant on a register gate survives in these draws. Every one drawn on a gate's
+enable in the tile was caught. At the top, a draw on an earlier version of the gated
+RTL (engine-mutants-5, before the tile's gates landed) left one: the enable of the hit
+store's list-row gate on layer 0 stuck at 1, which reloads ``list_row`` from the list
+memory in every cycle and shows only when a lookup reads that memory while a store
+waits to write. No bench run does that on layer 0. A check in the design's checker
+modules would not kill it, because the mutant step reads the RTL without assertions,
+so it stays a known weakness of the top's bench. Two tile mutants that hold a memory's
+chip enable or write select were set aside by sign-off as changing only a memory's idle
+pins.

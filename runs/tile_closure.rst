@@ -18,14 +18,14 @@ Changes, in the order the paths called for them:
 * The SRAMs stay on the register tree as ordinary sinks, and the hold margin is no longer
   paid twice by the repair.
 
-==========================  ======  ========  =========  ===========  ======  =============
-Run                         Place   CTS       Global rt  Final (ext.) Hold    Utilization
-==========================  ======  ========  =========  ===========  ======  =============
-tile-flow-1 (before)        -31     -86       -244       -166         -4      66.0%
-RTL registered inputs       -40     -107      -216       not run      -12.5   66.7%
-+ multicycle, tree, margin  +27     -70       -152       not run      -7.3    67.0%
-tile-flow-2                 +44     -28       -126       -9.2         -17.8   67.2%
-==========================  ======  ========  =========  ===========  ======  =============
+==========================  ======  ========  =========  ============  ======  =============
+Run                         Place   CTS       Global rt  Final (ext.)  Hold    Utilization
+==========================  ======  ========  =========  ============  ======  =============
+tile-flow-1 (before)        -31     -86       -244       -166          -4      66.0%
+RTL registered inputs       -40     -107      -216       not run       -12.5   66.7%
++ multicycle, tree, margin  +27     -70       -152       not run       -7.3    67.0%
+tile-flow-2                 +44     -28       -126       -9.2          -17.8   67.2%
+==========================  ======  ========  =========  ============  ======  =============
 
 Setup and hold in ps at the slow and fast corners; "Final" is the final flow check on
 extracted parasitics of the routed database, whose hold figure is the fast corner's.
