@@ -161,6 +161,13 @@ flat-8              both levels    flat        +17.4   0        +12.1   -       
 gating-proof-1      both levels    equiv.      -       -        -       -         -                        `clock_gating.rst`_: 19 of 20 changed
                                                                                                            modules proved against 1.0, am_engine
                                                                                                            undecided at 600 s
+gating-proof-2      am_engine      equiv.      -       -        -       -         -                        ``am_engine`` with a 2,400 s budget:
+                                                                                                           proved in 1,279 s
+engine-signoff-7    am_engine      sign-off    +17.2   0        +12.7   -         -                        every group but drc: 27 passed, levels
+                                                                                                           failed on tile-signoff-5's record;
+                                                                                                           ir 0.99%, 307.4 mW, figures recorded
+ci-5                both levels    CI          -       -        -       -         -                        clean clone at fae1fbe, empty HOME:
+                                                                                                           pass in 35 m 9 s, ``ci/ci_5.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
