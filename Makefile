@@ -191,11 +191,18 @@ ci-equiv-engine: ci-engine-flow
 	$(call ci_part,equiv-engine,$(MAKE) $(CI_CHECK_FLAGS) equiv-engine && $(MAKE) $(CI_CHECK_FLAGS) equiv-engine-fails)
 
 # the flow check must see a bad report fail
+# The kept bad report predates the memory clock figure, which a copy gets as clean, so
+# that the check fails on the planted faults and not on a missing line.
 check-flow-fails:
-	@if python3 flow/check_flow.py --design am_tile --log tests/cases/flow_check_bad.log \
-	  --drc tests/cases/flow_check_bad.drc --pending /dev/null; then \
-	  echo "check_flow.py passed a bad report"; exit 1; \
-	else echo "check_flow.py failed the bad report as it should"; fi
+	@mkdir -p $(BUILD)/checks
+	@{ cat tests/cases/flow_check_bad.log; echo "CHECK ungated_memory_clocks 0"; } > $(BUILD)/checks/flow_check_bad.log
+	@if python3 flow/check_flow.py --design am_tile --log $(BUILD)/checks/flow_check_bad.log \
+	  --drc tests/cases/flow_check_bad.drc --pending /dev/null > $(BUILD)/checks/flow_check_bad.out; then \
+	  cat $(BUILD)/checks/flow_check_bad.out; echo "check_flow.py passed a bad report"; exit 1; fi
+	@if grep -q 'did not finish' $(BUILD)/checks/flow_check_bad.out; then \
+	  cat $(BUILD)/checks/flow_check_bad.out; echo "check_flow.py stopped short of the planted faults"; exit 1; fi
+	@grep FAIL $(BUILD)/checks/flow_check_bad.out
+	@echo "check_flow.py failed the bad report as it should"
 
 include flow/engine.mk
 
