@@ -6,11 +6,11 @@ down to the band, the configuration bus and the tracks going up to the top strip
 bus is registered at both ends of each hop. In the routed layout no hop is longer than
 about 450 um, and each one fits in a cycle with room for its repeaters.
 
-The layout figures below are measured on route-engine-6, the final (6_eco) stage of the
-engine built at ab2dbab with the 224.64 x 155.52 um tile. Release 1.0 has the same
-layout: its build from a clean clone (signoff-clone-1) gave an identical DEF. ``make bus-report`` prints
-them from that stage's DEF and the tile's LEF into ``reports/bus_report.txt`` of the
-engine's build folder, so they can be regenerated after every layout run.
+The layout figures below are measured on route-engine-7, the final (6_eco) stage of
+release 1.1's engine, which has clock gates and holds the 224.64 x 155.52 um tile of
+tile-flow-8. ``make bus-report`` prints them from that stage's DEF and the tile's LEF
+into ``reports/bus_report.txt`` of the engine's build folder, so they can be
+regenerated after every layout run.
 
 Buses
 -----
@@ -47,20 +47,20 @@ at one height. Positions are cell origins in the engine's coordinates.
 =================================  =========  ==============  ==============  ==========
 Registers                          Count      x (um)          y (um)          Mean y
 =================================  =========  ==============  ==============  ==========
-Ingress lane registers             84         227.2 to 251.8  38.9 to 193.9   85.6
-S1 lane registers                  84         227.6 to 252.0  55.1 to 194.9   118.6
-S1 fine coordinate and tag         50         225.0 to 250.7  129.9 to 442.8  239.3
-S2 lane registers                  84         189.4 to 253.6  291.3 to 389.1  331.6
-S2 fine coordinate and tag         50         224.3 to 252.1  133.9 to 445.8  250.3
-Merge skid registers, tiles 0-3    4 x 163    226.0 to 252.0  194.4 to 276.8
-Merge skid registers, tiles 4-7    4 x 163    225.3 to 251.5  493.6 to 584.0
-Merge 4:1 output registers         326        231.3 to 247.1  250.8 to 479.2  427.6
-Track pipeline register            259        226.8 to 250.4  704.4 to 726.6  712.2
-Track output stage                 266        227.9 to 248.5  723.6 to 743.6  734.1
+Ingress lane registers             84         225.9 to 248.2  42.1 to 146.9   81.4
+S1 lane registers                  84         226.3 to 248.6  92.6 to 151.5   126.0
+S1 fine coordinate and tag         50         225.6 to 248.1  73.2 to 419.9   209.6
+S2 lane registers                  84         210.8 to 265.8  293.2 to 425.0  357.8
+S2 fine coordinate and tag         50         225.8 to 250.3  129.6 to 428.5  238.1
+Merge skid registers, tiles 0-3    4 x 163    226.2 to 248.9  194.1 to 279.2
+Merge skid registers, tiles 4-7    4 x 163    225.3 to 251.5  499.5 to 570.8
+Merge 4:1 output registers         330        230.1 to 240.2  260.8 to 536.0  399.5
+Track pipeline register            261        228.8 to 250.2  664.7 to 750.1  714.8
+Track output stage                 266        232.0 to 248.0  689.6 to 761.1  734.8
 =================================  =========  ==============  ==============  ==========
 
 The fine coordinates and the tag need no timing from their stations beyond a cycle, so
-their registers of S1 and S2 end up side by side anywhere between y 130 and 446 um.
+their registers of S1 and S2 end up side by side anywhere between y 73 and 429 um.
 
 Hops
 ----
@@ -74,47 +74,48 @@ shares are of the routed wire length of the same paths, with the small ones left
 ===============================  ========  =======  =========  ==============================
 Hop                              Longest   Buffers  Inverters  Wire by layer
 ===============================  ========  =======  =========  ==============================
-Broadcast, ingress to S1         84 um     15       78         M3 65%, M5 32%
-Broadcast, S1 to tiles 0-3       284 um    353      84         M5 30%, M3 28%, M7 18%,
-                                                               M6 12%, M4 10%
-Broadcast, S1 to S2              336 um    351      84         M5 32%, M3 29%, M7 18%,
-                                                               M6 11%, M4 9%
-Broadcast, S2 to tiles 4-7       444 um    487      84         M7 50%, M5 20%, M6 15%, M3 9%
-Fine coordinates, S2 to store    255 um    130      36         M3 38%, M5 32%, M4 12%, M7 9%
-Stop, tiles 0-3 to S1            155 um    29       0          M5 40%, M3 28%, M7 18%, M4 8%
-Stop, tiles 4-7 to S2            222 um    26       0          M5 46%, M7 22%, M3 17%, M6 8%
-Stop, S2 to S1                   358 um    47       0          M5 41%, M7 30%, M3 16%, M4 7%
-Stop, S1 to ingress              212 um    531      32         M3 31%, M5 29%, M7 22%
-Road, tiles 0 and 1 to skid      156 um    137      1          M5 42%, M3 34%, M7 15%
-Road, tiles 2 to 5 to skid       50 um     198      1          M2 to M6
-Road, tiles 6 and 7 to skid      174 um    130      1          M5 51%, M3 33%, M7 7%
-Road, skid to 4:1 output         246 um    489      215        M5 35%, M7 24%, M3 21%
-Road, 4:1 output to fitter       194 um    158      6          M5 41%, M3 30%, M4 13%
-Road ready, merge to tiles       160 um    11       0          M5 54%, M7 17%, M3 16%
-Configuration, up to tiles       412 um    165      196        M3 26%, M5 25%, M6 18%,
-                                                               M4 14%, M7 13%
-Configuration, read data back    174 um    33       0          M4 33%, M6 25%, M3 15%, M5 14%
-Track, fitter to pipeline        88 um     78       123        M3 42%, M5 34%, M2 11%
-Track, pipeline to output stage  32 um     35       135        M3 48%, M5 38%, M2 10%
-Track, output stage to pins      41 um     129      128        M5 57%, M3 31%
+Broadcast, ingress to S1         67 um     3        78         M5 50%, M3 46%
+Broadcast, S1 to tiles 0-3       249 um    304      84         M5 33%, M3 22%, M7 22%,
+                                                               M6 13%, M4 9%
+Broadcast, S1 to S2              326 um    354      84         M5 33%, M3 23%, M7 20%,
+                                                               M6 13%, M4 9%
+Broadcast, S2 to tiles 4-7       446 um    661      84         M7 36%, M5 28%, M3 16%, M6 13%
+Fine coordinates, S2 to store    244 um    114      50         M3 39%, M5 35%, M7 10%, M4 9%
+Stop, tiles 0-3 to S1            211 um    23       0          M5 44%, M3 22%, M7 21%, M4 8%
+Stop, tiles 4-7 to S2            193 um    27       0          M5 36%, M3 32%, M7 16%, M4 8%
+Stop, S2 to S1                   440 um    47       0          M5 42%, M3 24%, M7 24%
+Stop, S1 to ingress              234 um    429      46         M5 41%, M3 31%, M7 14%, M2 8%
+Road, tiles 0 and 1 to skid      156 um    124      1          M5 40%, M3 25%, M7 23%
+Road, tiles 2 to 5 to skid       48 um     326      1          M2 to M6
+Road, tiles 6 and 7 to skid      170 um    120      1          M5 43%, M3 34%, M7 11%
+Road, skid to 4:1 output         130 um    340      184        M5 34%, M3 27%, M7 19%, M4 11%
+Road, 4:1 output to fitter       214 um    408      3          M5 38%, M3 24%, M7 17%, M4 11%
+Road ready, merge to tiles       175 um    15       0          M3 47%, M5 34%, M4 10%
+Configuration, up to tiles       363 um    218      196        M3 31%, M5 25%, M4 14%,
+                                                               M6 14%, M7 12%
+Configuration, read data back    179 um    31       0          M4 31%, M3 23%, M6 22%, M5 17%
+Track, fitter to pipeline        97 um     146      129        M3 45%, M5 29%, M2 12%, M4 10%
+Track, pipeline to output stage  73 um     111      9          M3 45%, M5 36%, M2 10%
+Track, output stage to pins      73 um     150      128        M5 43%, M3 30%, M7 21%
 ===============================  ========  =======  =========  ==============================
 
 The counts of the lower tiles' road hops and of the stop into the ingress include the
 buffers of the control logic at the far end (skid select, issue logic), because those
 paths share nets with the bus wires. The longest hop of all is the broadcast from S2 to
-the pins of tile 6 (``u_station2.lane_fields[53]`` to ``bc_lane[57]``).
+the pins of tile 7 (``u_station2.lane_fields[10]`` to ``bc_lane[10]``), and the stop
+from S2 back to S1 comes close at 440 um.
 
-Broadcast timing. The S1 registers sit in the spine beside row 1, at most 84 um from the
-ingress registers, and feed tiles 0 to 3, whose pins lie up to 284 um away. The S2
-registers sit in the spine beside row 2 and in the lower band, 336 um at most from S1,
-and feed tiles 4 to 7, whose pins lie up to 444 um away. A word leaves the ingress
+Broadcast timing. The S1 registers sit in the spine beside row 1, at most 67 um from the
+ingress registers, and feed tiles 0 to 3, whose pins lie up to 249 um away. The S2
+registers sit in the spine beside row 2 and in the band, 326 um at most from S1, and
+feed tiles 4 to 7, whose pins lie up to 446 um away. A word leaves the ingress
 register in cycle t and is in the input registers of tiles 0 to 3 in cycle t+2 and of
 tiles 4 to 7 in cycle t+3.
 
-Wire delay. M7 has 12.5 ohm/um and 0.15 fF/um. The 444 um hop repeated every 75 um has
+Wire delay. M7 has 12.5 ohm/um and 0.15 fF/um. The 446 um hop repeated every 75 um has
 six segments of 940 ohm and 11 fF, each about 30 ps with its buffer at SS, so about
-180 ps in all, against a 740.7 ps period. The layout puts half of that hop on M7 and
-uses about six buffers a wire.
+180 ps in all, against a 740.7 ps period. The layout puts about a third of that hop on
+M7 and uses about eight buffers a wire.
 
 Pin order. The left tiles are placed R0 with their pins on the east edge and the right
 tiles MY, so one pin order serves both, and the broadcast reaches both columns from the

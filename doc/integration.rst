@@ -2,11 +2,11 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``am_engine`` on the die. The engine is
-one hard block of 478.656 x 768.96 um with its own clock tree, power grid up to M9 and
-scan chains. Ports and registers are described in Sinuvel-AM interface. Clock figures
-below are taken from route-engine-6, the final layout built at ab2dbab, which release 1.0
-rebuilds to an identical DEF (signoff-clone-1). Pin positions are set by the floorplan
-script and read from the placed DEF.
+one hard block of 478.656 x 768.96 um with its own gated clock tree, power grid up to M9
+and scan chains. Ports and registers are described in Sinuvel-AM interface. The figures
+below are of release 1.1's layouts, tile-flow-8 for the tile and route-engine-7 for the
+engine, and of the runs named beside them. Pin positions are set by the floorplan script
+and read from the placed DEF.
 
 Views
 -----
@@ -53,14 +53,14 @@ Scan chain 4                   2      bottom  225.324 to 225.420
 Scan chain 2                   2      bottom  225.804 to 225.900
 Scan chain 0                   2      bottom  226.284 to 226.380
 Hit layer 0                    34     bottom  226.860 to 230.220
-Hit layer 1                    34     bottom  230.508 to 233.964
+Hit layer 1                    34     bottom  230.508 to 234.060
 Hit layer 2                    34     bottom  234.348 to 237.612
 Scan chain 8                   2      bottom  238.188 to 238.380
 ``scan_en``                    1      bottom  238.764
 ``rst_n``                      1      bottom  239.148
 ``clk``                        1      bottom  239.340
 Hit layer 3                    34     bottom  239.532 to 242.796
-Hit layer 4                    34     bottom  243.084 to 246.540
+Hit layer 4                    34     bottom  243.468 to 246.636
 Hit layer 5                    34     bottom  246.924 to 250.284
 Scan chain 1                   2      bottom  250.764 to 250.860
 Scan chain 3                   2      bottom  251.244 to 251.340
@@ -68,7 +68,7 @@ Scan chain 5                   2      bottom  251.724 to 251.820
 Scan chain 7                   2      bottom  252.204 to 252.300
 Scan chain 9                   2      bottom  252.588 to 252.780
 APB                            95     bottom  253.068 to 262.668
-Track port                     130    top     232.812 to 245.868
+Track port                     130    top     232.908 to 245.868
 =============================  =====  ======  =====================
 
 Hit layer k is ``hit_valid[k]``, ``hit_data[32k+31:32k]`` and ``hit_ready[k]``, and scan
@@ -95,19 +95,36 @@ the engine's Liberty view states. The insertion delays of the layout are:
 ================================  =========================  ============  ============
 Clock tree                        Figure                     Slow (SS)     Fast (FF)
 ================================  =========================  ============  ============
-Tile, ``clk`` pin to registers    mean (range)               201.9 ps      130.8 ps
-                                                             (193.5 to     (124.8 to
-                                                             212.5)        138.1)
-Engine, ``clk`` pin to top flops  mean (range)               520.9 ps      340.2 ps
-                                                             (488.3 to     (317.9 to
-                                                             536.6)        351.4)
-Engine, hit and track port        range                      518.2 to      333.8 to
-registers                                                    523.0 ps      348.8 ps
+Tile, ``clk`` pin to registers    mean (range)               248.1 ps      161.0 ps
+                                                             (233.6 to     (152.2 to
+                                                             261.8)        171.1)
+Engine, ``clk`` pin to top flops  mean (range)               601.9 ps      393.6 ps
+                                                             (592.6 to     (383.3 to
+                                                             624.9)        407.4)
+Engine, hit and track port        range                      594.5 to      387.3 to
+registers                                                    607.4 ps      398.2 ps
 ================================  =========================  ============  ============
 
-The tile figures are of its final stage (155.9 ps at the typical corner). The engine
-figures are from the clock tree stage, before routing, and the top's tree reaches each
-tile's clock pin early by the tile's own insertion delay, about 207 ps at SS.
+The tile figures are of its final stage (191.8 ps at the typical corner) and take in
+every one of its 8,010 register clock pins, the gated ones included. The engine figures
+are from the clock tree stage, before routing, and the top's tree reaches each tile's
+clock pin early by the tile's own insertion delay, 254 to 258 ps at SS.
+
+Flat timing of both levels together (flat-8) compares the clock arrival at every
+register with the mean over the top's own registers. The tile means and the port
+registers must lie within 30 ps of it (Sinuvel-AM specification, Clocks).
+
+=========================================  ==================  ==================
+Clock arrival, from the top's mean         Slow (SS)           Fast (FF)
+=========================================  ==================  ==================
+Mean of each tile copy                     -13.1 to -1.9 ps    -4.8 to +1.1 ps
+Hit and track port registers, worst        +7.1 ps             -6.7 ps
+Register pair across a tile boundary,      27.6 ps             17.2 ps
+worst difference
+=========================================  ==================  ==================
+
+The worst pair at SS is a lane register of S2 and its input register in tile 7, and at
+FF a road register of tile 2 and its skid register.
 
 Both resets are asynchronous and active low.
 
@@ -117,6 +134,28 @@ Reset            Clock                     Minimum low time
 ``rst_n``        ``clk``                   48 cycles (36 ns)
 ``apb_presetn``  ``apb_pclk``              4 cycles
 ===============  ========================  ===================================
+
+Clock gates
+-----------
+
+Every memory clock and most register groups are gated, inside the tile and in the top.
+A register group is gated where all its registers load under one enable. Boundary and
+port registers, and those that load in every cycle, stay on the free clock.
+
+===========  ============  ==============  ========================
+Level        Memory gates  Register gates  Registers behind a gate
+===========  ============  ==============  ========================
+``am_tile``  18            359             6,056 of 8,010
+top          13            201             8,985 of 14,776
+===========  ============  ==============  ========================
+
+The test enable of every gate is ``scan_en``, so every gate is open in shift mode,
+whatever its functional enable holds. The tile's timing views carry the gated tree's
+insertion delay, taken as the mean over all its register clock pins with the gated ones
+included. The hand-off constraints check each gate's enable and test enable, and these
+checks are met in both modes at both corners. Because the clocks are gated, the engine's
+power follows the activity of its enables, and the power figures below hold for the
+sign-off workload.
 
 Port budgets
 ------------
@@ -153,14 +192,40 @@ Each bump lands on the middle one of three 2 um M9 straps, 6 um apart, that run 
 full height of the engine. M8 straps of 1.8 um run across, one pair every 6.25 um, and
 M7 straps of 0.544 um run every 10.8 um, which reach the tiles' M6 supply straps
 through vias. The static drop budget is 3% per rail, of which 2.5% is spent at the top
-and 0.5% inside the tiles. Sign-off on this layout measured 1.57% on VDD and 2.05% on VSS at the top
-(engine-signoff-6) and 0.31% in the tile (tile-signoff-4). These rest on the SRAM and
-register-file power that the kit's views state, so they are estimates.
+and 0.5% inside the tiles. Power is given at the typical corner with the sign-off
+workload.
+
+=============  ============  ============  ====================================
+Level          Drop, VDD     Drop, VSS     Power
+=============  ============  ============  ====================================
+``am_tile``    0.19%         0.19%         33.1 mW per copy
+``am_engine``  0.83%         0.99%         307.4 mW, the eight tile copies
+                                           included
+=============  ============  ============  ====================================
+
+The tile's figures come from its sign-off run tile-signoff-5, the engine's drop from
+engine-signoff-7 and its power from engine-power-1. The eight copies draw 264.5 mW of
+the engine's 307.4 mW. Every figure in the table rests on the typical-only SRAM and
+register-file views, so each is an estimate.
 
 The tile's LEF gives each of its M6 supply straps as pieces of about 5.4 um. A static
 drop analysis takes a block's current at the centres of its pin shapes, and the pieces
 put those where the tile's current leaves its straps. A flat analysis that reads the
 tile's own grid needs no such view.
+
+Timing
+------
+
+Setup slack is at SS and hold slack at FF. The flat figures are the worse of the
+functional and shift modes.
+
+=================================  ============  ============  ================
+Analysis                           Setup         Hold          Run
+=================================  ============  ============  ================
+``am_tile`` sign-off               +35.8 ps      +12.0 ps      tile-signoff-5
+``am_engine`` sign-off             +17.2 ps      +12.7 ps      engine-signoff-7
+Flat, both levels                  +17.4 ps      +12.1 ps      flat-8
+=================================  ============  ============  ================
 
 Scan
 ----
@@ -181,13 +246,18 @@ M4.W.3 markers on the tile's       Sign-off draws the pins of only the level it 
 register-file supply pins          tile's power vias onto the register files' M4 supply pins
                                    take the pins' 0.096 um height, which M4.W.3 forbids for a
                                    shape alone. The tile passes in its own run, where the pins
-                                   are drawn. The engine's ordinary and release runs
-                                   (engine-signoff-6, engine-release-1) each had 2,623
-                                   such markers, each on a register file's supply pin,
-                                   so the engine's release run fails on this row alone.
-Mutant survivors                   Seven survivors (5, 7 in the tile; 15, 29, 93, 105, 108
-                                   at the top) are neither killed nor proved; 5 differs in
-                                   a choice the interface leaves free, and 108, 15 and 7
-                                   stay undecided after up to an hour each (survivors-2,
-                                   survivors-3).
+                                   are drawn. In release 1.0 the engine's ordinary and
+                                   release runs (engine-signoff-6, engine-release-1) each
+                                   had 2,623 such markers, each on a register file's supply
+                                   pin, so the engine's release run failed on this row
+                                   alone. These stay the figures until release 1.1's
+                                   release run (signoff-clone-2) ends, because the top's
+                                   1.1 run (engine-signoff-7) left drc out.
+Mutant survivors                   Release 1.1's draws leave eight survivors, 6 and 12 in
+                                   the tile and 5, 16, 92, 101, 104 and 106 at the top.
+                                   Each is argued, but none is killed or proved. Four of
+                                   the top's are the same mutants as release 1.0's 15, 93,
+                                   105 and 108, of which 15 and 108 stayed undecided after
+                                   an hour each (survivors-2). No survivor is on a
+                                   register gate.
 =================================  ==========================================================

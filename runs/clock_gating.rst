@@ -70,8 +70,9 @@ flat-8              both       +17.4 ps        +12.1 ps        both modes, both 
                                                                no unclocked pin
 ==================  =========  ==============  ==============  ===========================
 
-Flat timing puts the port registers within 6.7 ps of the top's mean arrival and the worst
-register pair across a tile boundary at 17.2 ps, inside the 30 ps band. The
+Flat timing puts the port registers within 7.1 ps (slow) and 6.7 ps (fast) of the top's
+mean arrival, and the worst register pair across a tile boundary, from station S2's lane
+register into tile 7, at 27.6 ps (slow) and 17.2 ps (fast), inside the 30 ps band. The
 clock-gating checks at the gates' enable and test-enable pins, from the hand-off
 constraint views (``make views``), are met in both modes at both corners:
 
