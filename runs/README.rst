@@ -168,6 +168,17 @@ engine-signoff-7    am_engine      sign-off    +17.2   0        +12.7   -       
                                                                                                            ir 0.99%, 307.4 mW, figures recorded
 ci-5                both levels    CI          -       -        -       -         -                        clean clone at fae1fbe, empty HOME:
                                                                                                            pass in 35 m 9 s, ``ci/ci_5.txt``
+signoff-clone-2     both levels    make        -       -        -       -         -                        `release.rst`_: make signoff RELEASE=1
+                                                                                                           on a clean clone of 27d4882, empty
+                                                                                                           HOME: 2 h 3 min, every part passes
+                                                                                                           but the engine's release run
+tile-release-3      am_tile        sign-off    +35.8   0        +12.0   -         0                        --release in signoff-clone-2:
+                                                                                                           SIGNOFF PASS, ir 0.19%, 33.1 mW
+engine-release-2    am_engine      sign-off    +17.2   0        +12.7   -         fail                     --release in signoff-clone-2: SIGNOFF
+                                                                                                           FAIL on the drc tool: row alone (2,708
+                                                                                                           M4.W.3), ir 0.83%/0.99%, 307.4 mW
+tile-drc-1 to -6    am_tile        drc         -       -        -       -         0                        `release.rst`_: six further draws,
+                                                                                                           about 170 of 368 windows checked
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -7,7 +7,102 @@ Each release is named by the commit that its clean-clone run built.
 Release  Commit       Run               Verdicts
 =======  ===========  ================  ==========================================
 1.0      ``3fd62ab``  signoff-clone-1   tile SIGNOFF PASS, top SIGNOFF FAIL on drc
+1.1      ``27d4882``  signoff-clone-2   tile SIGNOFF PASS, top SIGNOFF FAIL on drc
 =======  ===========  ================  ==========================================
+
+Release 1.1
+-----------
+
+Run signoff-clone-2 is ``make signoff RELEASE=1`` on a fresh clone of ``27d4882``,
+started as for 1.0: an empty HOME, a new build folder, and only PATH, PDK_ROOT,
+FLOW_HOME and PYTHON_EXE in the environment. Release 1.1 gates the memories' and
+registers' clocks (``clock_gating.rst``). Sign-off found no locked limits for the clone
+and judged ``lock`` not applicable there. ``signoff lock`` on the working copy at the
+same commit passed (LOCK PASS, 0 of 12 locked files missing or changed, the
+testbenches included).
+
+The whole target took 2 h 3 min on the 15-core machine, beside the tile's further drc
+draws on 3 cores, and ended with exit 2, since the top's release run fails on its drc
+row. Every other part passed.
+
+==============================  ==========  ================================================
+Part                            Time        Result
+==============================  ==========  ================================================
+Tile and engine to GDS, ECO,    15 min      6_eco DEFs and netlists identical to the
+views, final flow checks,                   working copy's (same MD5); flow checks pass at
+floorplan check, flat timing,               both levels, no memory clock pin behind
+targets, latency netlist                    anything but a gate; floorplan 67 passed; flat
+simulation, hand-off views,                 setup +17.4 ps (SS), hold +12.1 ps (FF), both
+scan shift, four-state checks,              modes, no unclocked clock pin; broadcast 2 to 3
+reset domains, gate latches                 cycles, road return 3; 11 views a level; the
+                                            tile's chain and the engine's 10 chains flush;
+                                            RTL and netlists of both levels pass the
+                                            four-state and gate latch checks (377 and
+                                            3,230 gates); reset domains 1,122 checks
+Tile release run                20 min      SIGNOFF PASS (tile-release-3)
+Engine release run              90 min      SIGNOFF FAIL on drc alone (engine-release-2)
+Abstract markers                < 1 min     2,708 M4.W.3 markers, all on the supply pins
+                                            of 32 placed register files, none elsewhere
+==============================  ==========  ================================================
+
+The top's failure is the M4.W.3 row that ``signoff/pending`` holds as a ``tool:`` item,
+as in release 1.0 (see there). Its count is 2,708 against 2,623 in release 1.0, and
+every marker again lies on a register file's supply pin. Excerpts of both runs are
+``signoff/am_tile_release_3.txt`` and ``signoff/am_engine_release_2.txt``.
+
+Both levels' final DEFs and netlists came out identical (same MD5) to those of the
+working copy's tile-flow-8 and route-engine-7, on which tile-signoff-5, engine-signoff-7,
+flat-8 and ci-5 were run.
+
+==================  ========================  ==========================  ===========
+Figure              am_tile                   am_engine                   Limit
+==================  ========================  ==========================  ===========
+Run                 tile-release-3            engine-release-2
+Verdict             SIGNOFF PASS, 28 passed   SIGNOFF FAIL, 28 passed,
+                                              drc failed
+Setup slack (SS)    +35.8 ps (1.0: +56.8)     +17.2 ps (1.0: +24.4)
+Hold slack (FF)     +12.0 ps (1.0: +12.3)     +12.7 ps (1.0: +12.3)
+Static drop         VDD 0.19%, VSS 0.19%      VDD 0.83%, VSS 0.99%        0.5%, 2.5%
+                    (1.0: 0.31%, 0.19%)       (1.0: 1.57%, 2.05%)
+Power (typical)     33.1 mW (1.0: 108.5)      307.4 mW (1.0: 969.1)       40, 370 mW
+Die area            34,936 um2                368,067 um2
+drc                 pass (74 of 368           M4.W.3: 2,708 markers (740
+                    windows)                  of 3,696 windows)
+==================  ========================  ==========================  ===========
+
+Power by class against release 1.0 is in ``clock_gating.rst``. Every timing, drop and
+power figure involves the SRAMs and register files, whose kit views are typical only,
+so they are estimates.
+
+Further drc draws
+~~~~~~~~~~~~~~~~~
+
+A whole run checks 74 of the tile's 368 windows and 740 of the top's 3,696. On the 1.1
+layouts the tile's deck ran again with ``signoff run signoff/am_tile.toml --only drc
+--seed N``, each with its own output folder, on 3 or 4 cores.
+
+==============  ====  =======  ===========  ===========  ===============  ==========
+Run             Seed  Windows  New windows  Checked so   Markers judged   Time
+                                            far                           (cores)
+==============  ====  =======  ===========  ===========  ===============  ==========
+tile-release-3  -     74       74           74           0                whole run
+tile-drc-1      1     74       31           103          0                38 min (2)
+tile-drc-2      2     74       18           121          0                21 min (4)
+tile-drc-3      3     74       21           142          0                27 min (3)
+tile-drc-4      4     74       10           152          0                27 min (3)
+tile-drc-5      5     74       13           165          0                23 min (3)
+tile-drc-6      6     74       5            170          0                25 min (3)
+==============  ====  =======  ===========  ===========  ===============  ==========
+
+The new and cumulative counts come from each window's extent in the deck's input files,
+which tells two or three windows of a draw apart less well than the deck does (it names
+74 each). Six draws have checked about 170 of the tile's 368 windows together, 46%. The
+draws overlap more with each seed, so sign-off's draw does not spread evenly over the
+die. Every draw found no marker outside the rules that stock blocks break too (45,000 to
+47,000 markers in those), so no new rule came up. Draws 7 to 10 at the tile and the two
+further draws at the top were not finished in this release. A top draw runs the deck
+on 740 windows, as long as the top's whole run (90 min on 10 cores), and the tile's draws
+took 21 to 38 minutes each beside the release run.
 
 Release 1.0
 -----------
