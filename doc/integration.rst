@@ -246,13 +246,11 @@ M4.W.3 markers on the tile's       Sign-off draws the pins of only the level it 
 register-file supply pins          tile's power vias onto the register files' M4 supply pins
                                    take the pins' 0.096 um height, which M4.W.3 forbids for a
                                    shape alone. The tile passes in its own run, where the pins
-                                   are drawn. In release 1.0 the engine's ordinary and
-                                   release runs (engine-signoff-6, engine-release-1) each
-                                   had 2,623 such markers, each on a register file's supply
-                                   pin, so the engine's release run failed on this row
-                                   alone. These stay the figures until release 1.1's
-                                   release run (signoff-clone-2) ends, because the top's
-                                   1.1 run (engine-signoff-7) left drc out.
+                                   are drawn. Release 1.1's release run of the top
+                                   (engine-release-2) had 2,708 such markers, release 1.0's
+                                   runs (engine-signoff-6, engine-release-1) 2,623, each on
+                                   a register file's supply pin, so the top's release run
+                                   fails on this row alone.
 Mutant survivors                   Release 1.1's draws leave eight survivors, 6 and 12 in
                                    the tile and 5, 16, 92, 101, 104 and 106 at the top.
                                    Each is argued, but none is killed or proved. Four of
