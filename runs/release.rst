@@ -92,15 +92,17 @@ tile-drc-3      3     74       21           142          0                27 min
 tile-drc-4      4     74       10           152          0                27 min (3)
 tile-drc-5      5     74       13           165          0                23 min (3)
 tile-drc-6      6     74       5            170          0                25 min (3)
+tile-drc-7      7     74       5            175          0                24 min (3)
+tile-drc-8      8     74       7            182          0                20 min (3)
 ==============  ====  =======  ===========  ===========  ===============  ==========
 
 The new and cumulative counts come from each window's extent in the deck's input files,
 which tells two or three windows of a draw apart less well than the deck does (it names
-74 each). Six draws have checked about 170 of the tile's 368 windows together, 46%. The
+74 each). Eight draws have checked about 182 of the tile's 368 windows together, 49%. The
 draws overlap more with each seed, so sign-off's draw does not spread evenly over the
-die. Every draw found no marker outside the rules that stock blocks break too (45,000 to
-47,000 markers in those), so no new rule came up. Draws 7 to 10 at the tile and the two
-further draws at the top were not finished in this release. A top draw runs the deck
+die. Every draw found no marker outside the rules that stock blocks break too (43,000 to
+47,000 markers in those), so no new rule came up. Draws 9 and 10 at the tile and the two
+further draws at the top were not finished when release 1.1 landed. A top draw runs the deck
 on 740 windows, as long as the top's whole run (90 min on 10 cores), and the tile's draws
 took 21 to 38 minutes each beside the release run.
 
