@@ -177,8 +177,8 @@ tile-release-3      am_tile        sign-off    +35.8   0        +12.0   -       
 engine-release-2    am_engine      sign-off    +17.2   0        +12.7   -         fail                     --release in signoff-clone-2: SIGNOFF
                                                                                                            FAIL on the drc tool: row alone (2,708
                                                                                                            M4.W.3), ir 0.83%/0.99%, 307.4 mW
-tile-drc-1 to -8    am_tile        drc         -       -        -       -         0                        `release.rst`_: eight further draws,
-                                                                                                           about 182 of 368 windows checked
+tile-drc-1 to -10   am_tile        drc         -       -        -       -         0                        `release.rst`_: ten further draws,
+                                                                                                           about 194 of 368 windows checked
 ci-6                both levels    CI          -       -        -       -         -                        clean clone at 2b1d393, empty HOME:
                                                                                                            pass in 30 m 13 s, ``ci/ci_6.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================

@@ -94,17 +94,22 @@ tile-drc-5      5     74       13           165          0                23 min
 tile-drc-6      6     74       5            170          0                25 min (3)
 tile-drc-7      7     74       5            175          0                24 min (3)
 tile-drc-8      8     74       7            182          0                20 min (3)
+tile-drc-9      9     74       6            188          0                20 min (3)
+tile-drc-10     10    74       6            194          0                26 min (3)
 ==============  ====  =======  ===========  ===========  ===============  ==========
 
 The new and cumulative counts come from each window's extent in the deck's input files,
 which tells two or three windows of a draw apart less well than the deck does (it names
-74 each). Eight draws have checked about 182 of the tile's 368 windows together, 49%. The
+74 each). The ten draws and the release run have checked about 194 of the tile's 368
+windows together, 53%. The
 draws overlap more with each seed, so sign-off's draw does not spread evenly over the
 die. Every draw found no marker outside the rules that stock blocks break too (43,000 to
-47,000 markers in those), so no new rule came up. Draws 9 and 10 at the tile and the two
-further draws at the top were not finished when release 1.1 landed. A top draw runs the deck
-on 740 windows, as long as the top's whole run (90 min on 10 cores), and the tile's draws
-took 21 to 38 minutes each beside the release run.
+47,000 markers in those), so no new rule came up. The tile's draws took 20 to 38
+minutes each beside the release run.
+
+At the top a draw runs the deck on 740 windows, as long as the top's whole run (90
+minutes on 10 cores). One further draw (seed 1, 11 cores) was started after the release
+run and had not ended when this record was written; the second was not run.
 
 Release 1.0
 -----------
