@@ -179,6 +179,9 @@ engine-release-2    am_engine      sign-off    +17.2   0        +12.7   -       
                                                                                                            M4.W.3), ir 0.83%/0.99%, 307.4 mW
 tile-drc-1 to -10   am_tile        drc         -       -        -       -         0                        `release.rst`_: ten further draws,
                                                                                                            about 194 of 368 windows checked
+engine-drc-1        am_engine      drc         -       -        -       -         open                     `release.rst`_: seed 1, 1,634 M4.W.3
+                                                                                                           on register-file pins only (tool:
+                                                                                                           row), no new rule
 ci-6                both levels    CI          -       -        -       -         -                        clean clone at 2b1d393, empty HOME:
                                                                                                            pass in 30 m 13 s, ``ci/ci_6.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================

@@ -107,9 +107,14 @@ die. Every draw found no marker outside the rules that stock blocks break too (4
 47,000 markers in those), so no new rule came up. The tile's draws took 20 to 38
 minutes each beside the release run.
 
-At the top a draw runs the deck on 740 windows, as long as the top's whole run (90
-minutes on 10 cores). One further draw (seed 1, 11 cores) was started after the release
-run and had not ended when this record was written; the second was not run.
+At the top a draw runs the deck on 740 windows, about as long as the top's whole run.
+One further draw ran on the release layout (engine-drc-1, ``--seed 1``, 11 cores, 65
+minutes). It found 1,634 M4.W.3 markers and nothing else outside the rules that stock
+blocks break too. ``make abstract-markers`` on its markers placed all 1,634 on the
+supply pins of the 32 placed register files and none elsewhere, so they belong to the
+``tool:`` row, which left its drc group OPEN. With the release run it has checked about
+1,070 of the top's 3,696 windows (29%). The second draw asked of the top was not run
+in this session.
 
 Release 1.0
 -----------
