@@ -153,7 +153,7 @@ ci:
 	$(MAKE) -j $(CI_PARTS_JOBS) --keep-going --output-sync=line --no-print-directory ci-model ci-bench ci-tile ci-engine ci-checks
 
 ci-model:
-	$(call ci_part,model,python3 -m pytest -q model)
+	$(call ci_part,model,python3 -m pytest -q model && $(MAKE) --no-print-directory survivor-cases)
 
 # bench, mutant and coverage groups of both levels
 ci-bench: ci-bench-tile ci-bench-engine
@@ -225,6 +225,7 @@ include flow/views.mk
 include tools/equivalence.mk
 include tools/gating_equivalence.mk
 include tools/survivors.mk
+include verif/survivor_cases.mk
 
 # Whole sign-off: both levels built to GDS, the sign-off command on each, then the
 # project's own checks on the final layouts. Once the build has passed, every part runs

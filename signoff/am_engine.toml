@@ -85,6 +85,14 @@ from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "the resets stay released during scan shift"
 
+# A case of verif/cases that fills the banks' road queues and the crossbar queues of
+# every tile, for two mutants that the release bench leaves alive: a road queue's room
+# held at 1, and the room test of a crossbar queue with eight IDs
+[[extra_bench]]
+top = "am_engine_tb"
+files = ["tb/am_engine_tb.sv"]
+plusargs = ["+test=alias +case=../../verif/cases/engine_queue_full"]
+
 # Bumps on M9: each rail has a bump every 50 um in x and y, on the middle one of its
 # three M9 straps (VSS from x 12.5 to 462.5, VDD from x 37.5 to 437.5, at a pitch of 50 um), in 15
 # rows from y 25 to y 725 um.

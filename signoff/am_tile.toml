@@ -60,3 +60,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan flops and the chain are put in by the layout flow after synthesis"
+
+# Cases of verif/cases for two mutants that the release bench leaves alive: a link of
+# 17 rows (bit 4) on layer 3, and the arbiter's first grant after reset
+[[extra_bench]]
+top = "am_tile_tb"
+files = ["tb/am_tile_tb.sv"]
+plusargs = ["+test=basic +case=../../verif/cases/tile_long_link",
+            "+test=queue +case=../../verif/cases/tile_first_grant"]
