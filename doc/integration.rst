@@ -253,9 +253,11 @@ register-file supply pins          tile's power vias onto the register files' M4
                                    fails on this row alone.
 Mutant survivors                   Release 1.1's draws leave eight survivors, 6 and 12 in
                                    the tile and 5, 16, 92, 101, 104 and 106 at the top.
-                                   Each is argued, but none is killed or proved. Four of
-                                   the top's are the same mutants as release 1.0's 15, 93,
-                                   105 and 108, of which 15 and 108 stayed undecided after
+                                   The extra benches of verif/cases catch 6, 12, 5 and 106
+                                   (tile-survivors-1, engine-survivors-1), but sign-off
+                                   counts them only outside a release. The other four are
+                                   the same mutants as release 1.0's 15, 93, 105 and 108,
+                                   argued only, of which 15 and 108 stayed undecided after
                                    an hour each (survivors-2). No survivor is on a
                                    register gate.
 =================================  ==========================================================

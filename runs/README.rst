@@ -182,8 +182,19 @@ tile-drc-1 to -10   am_tile        drc         -       -        -       -       
 engine-drc-1        am_engine      drc         -       -        -       -         open                     `release.rst`_: seed 1, 1,634 M4.W.3
                                                                                                            on register-file pins only (tool:
                                                                                                            row), no new rule
+engine-drc-2        am_engine      drc         -       -        -       -         open                     `release.rst`_: seed 2, 2,488 M4.W.3
+                                                                                                           on register-file pins only (tool:
+                                                                                                           row), no new rule; 1,334 of 3,696
+                                                                                                           windows checked with the others
 ci-6                both levels    CI          -       -        -       -         -                        clean clone at 2b1d393, empty HOME:
                                                                                                            pass in 30 m 13 s, ``ci/ci_6.txt``
+tile-survivors-1    am_tile        mutants     -       -        -       -         -                        `survivors.rst`_: with the extra bench of
+                                                                                                           verif/cases, 30 of 30 and 20 of 20
+                                                                                                           caught (release bench alone 28, 20)
+engine-survivors-1  am_engine      mutants     -       -        -       -         -                        `survivors.rst`_: with the extra bench,
+                                                                                                           29 of 30 and 17 of 20 caught (release
+                                                                                                           bench alone 28, 16); 16, 92, 101, 104
+                                                                                                           survive
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -108,13 +108,23 @@ die. Every draw found no marker outside the rules that stock blocks break too (4
 minutes each beside the release run.
 
 At the top a draw runs the deck on 740 windows, about as long as the top's whole run.
-One further draw ran on the release layout (engine-drc-1, ``--seed 1``, 11 cores, 65
-minutes). It found 1,634 M4.W.3 markers and nothing else outside the rules that stock
-blocks break too. ``make abstract-markers`` on its markers placed all 1,634 on the
-supply pins of the 32 placed register files and none elsewhere, so they belong to the
-``tool:`` row, which left its drc group OPEN. With the release run it has checked about
-1,070 of the top's 3,696 windows (29%). The second draw asked of the top was not run
-in this session.
+Two further draws ran on the release layout, each on 11 cores with signoff 1.6d.
+
+================  ====  =======  ===========  ==============  ==============  =========
+Run               Seed  Windows  New windows  Checked so far  Markers judged  Time
+================  ====  =======  ===========  ==============  ==============  =========
+engine-release-2  -     740      714          714             2,708 M4.W.3    whole run
+engine-drc-1      1     740      352          1,066           1,634 M4.W.3    65 min
+engine-drc-2      2     740      268          1,334           2,488 M4.W.3    86 min
+================  ====  =======  ===========  ==============  ==============  =========
+
+Neither draw found a marker outside M4.W.3 and the rules that stock blocks break too.
+``make abstract-markers`` placed every M4.W.3 marker of both draws on a supply pin of
+one of the 32 placed register files and none elsewhere, so they belong to the
+``tool:`` row, which left each draw's drc group OPEN. Together with the release run the
+draws have checked about 1,334 of the top's 3,696 windows (36%), counted as for the
+tile. engine-drc-2 ran beside the mutant runs of ``runs/survivors.rst``, which made it
+slower than engine-drc-1.
 
 Release 1.0
 -----------

@@ -108,6 +108,64 @@ Survivor  Level       Mutant                                                    
                       (``tile_lookup.sv``)                                       workload never reaches there
 ========  ==========  =========================================================  =================================
 
+Tests for release 1.1's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three new cases reach the states named above. ``verif/survivor_cases.py`` writes them
+into ``verif/cases`` with the unchanged reference model, and the locked testbenches run
+them as extra benches of ``signoff/am_tile.toml`` and ``signoff/am_engine.toml``
+(``+case=../../verif/cases/NAME``). Sign-off counts an extra bench for the mutant and
+coverage groups but not at a release, so the release bars still rest on the locked
+bench alone.
+
+=================  =========================================  ========================
+Case               Run and state reached                      Kills
+=================  =========================================  ========================
+tile_long_link     ``+test=basic``: sixteen full bins in      tile 12 (6 errors, three
+                   rows 0 to 15 of layer 3 push a bin at      roads missing in events
+                   home row 255 to row 16, a link of 17       0 and 1)
+tile_first_grant   ``+test=queue``: bank 1 takes the six      tile 6 (2 errors, the
+                   layers in turn, and the first grant after  queue keeps road 65 and
+                   reset decides which of two roads takes     drops road 61)
+                   the last place in a full road queue
+engine_queue_full  ``+test=alias``: 32 patterns fire in       top 5 (13 errors, 12
+                   banks 2 and 3 of every tile on five        tracks of tile 3 missing)
+                   layers, so the crossbar queues hold eight  and top 106 (5 errors, 4
+                   IDs and the road queues fill while the     tracks of tile 0 missing)
+                   fitter drains the first event
+=================  =========================================  ========================
+
+Each new run passes on the unmutated RTL and fails with its mutant, also with
+simulator seeds 2 and 3 (top) and 2 to 6 (tile). With the extra benches, sign-off's
+groups catch 30 of 30 and 20 of 20 in the tile (tile-survivors-1) and 29 of 30 and 17
+of 20 at the top (engine-survivors-1), on the same draws as the release runs. So tile 6
+is caught after all. Release 1.0's survivor 5, the same kind of mutant, had been
+argued as out of reach of any test, because the bench accepts any five matching layers
+in a road's mask. The new case shows the first grant through which road a full queue
+drops instead.
+
+The top's survivors 16, 92, 101 and 104 stay, each argued only:
+
+* 16 removes the reset of layer 5's ingress ``ready``. The ingress and CTRL are reset
+  in the same cycle, so ``enable`` is already 0 and ``ready`` loads 0 anyway, and in the
+  one cycle where the two could differ the port reset masks ``hit_ready``.
+* 92 needs waiting tags exactly 8,192 apart, a case that the specification leaves
+  undefined and the model refuses.
+* 101 needs a bank about 65,520 events ahead of the oldest, while the hit store's two
+  halves keep two or three events in flight.
+* 104 sets ``modify_valid`` after reset. With any reset of two cycles or more the extra
+  stage only carries a zero mask to the fire stage, so nothing fires. The core reset
+  lasts at least 48 cycles. A ``refire`` run with ``+reset_cycles=1``, outside the
+  specification, did not kill it either.
+
+The new cases have weaknesses of their own. ``tile_first_grant`` relies on the six
+lanes running in step and passes only with the bench's ``+stop_delay`` up to 10 (from
+12 the clean design fails it, as it fails the existing ``queue`` and ``stress`` cases,
+because the bench then overruns the tile's layer queue). In ``engine_queue_full`` the
+fitter's constants stay cleared, so every track has zero parameters, and layer 5 has
+no bins. Each run was checked against its own mutants only, and by sign-off against
+the release draws.
+
 No mutant on a register gate survives in these draws. Every one drawn on a gate's
 enable in the tile was caught. At the top, a draw on an earlier version of the gated
 RTL (engine-mutants-5, before the tile's gates landed) left one: the enable of the hit
