@@ -170,9 +170,20 @@ No mutant on a register gate survives in these draws. Every one drawn on a gate'
 enable in the tile was caught. At the top, a draw on an earlier version of the gated
 RTL (engine-mutants-5, before the tile's gates landed) left one: the enable of the hit
 store's list-row gate on layer 0 stuck at 1, which reloads ``list_row`` from the list
-memory in every cycle and shows only when a lookup reads that memory while a store
-waits to write. No bench run does that on layer 0. A check in the design's checker
-modules would not kill it, because the mutant step reads the RTL without assertions,
-so it stays a known weakness of the top's bench. Two tile mutants that hold a memory's
+memory in every cycle. A later look found that it changes no output in legal
+operation. ``list_row`` is read only in LIST_WRITE, and the store stalls there only
+while ``list_busy``, which is ``lookup_valid`` two cycles late. A second busy cycle
+needs lookups in two consecutive cycles, which the layer's own assertion forbids and
+the fitter never sends (one lookup per layer every six cycles at most). So the write
+always follows a lookup's read by one cycle, and the row still holds the store's own
+read. A scratch proof backs this: a k-induction run (SymbiYosys) of the clean and
+mutated ``hit_store_layer`` side by side, with the real gate latches and free memory
+read data, proved every output, memory pin and register but ``list_row`` equal under
+the assumption of no back-to-back lookups, and without that assumption a bounded run
+found the difference after about 11 cycles. The existing ``fitsat`` run has a lookup
+read the list memory 18 times while layer 0 is in LIST_WAIT or LIST_WRITE, and the
+mutant passes it. The proof's files are not in the repository, so it cannot be
+repeated from here, and the fitter's cadence was read from the RTL, not proved. Two
+tile mutants that hold a memory's
 chip enable or write select were set aside by sign-off as changing only a memory's idle
 pins.
