@@ -195,6 +195,9 @@ engine-survivors-1  am_engine      mutants     -       -        -       -       
                                                                                                            29 of 30 and 17 of 20 caught (release
                                                                                                            bench alone 28, 16); 16, 92, 101, 104
                                                                                                            survive
+ci-7                both levels    CI          -       -        -       -         -                        clean clone at 4803d76 (extra benches),
+                                                                                                           empty HOME: pass in 35 m 4 s,
+                                                                                                           ``ci/ci_7.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
