@@ -197,3 +197,10 @@ abstract-markers-fails:
 	  cat $(CHECKS_BUILD)/bad/abstract_markers.log; echo "check_abstract_markers.py passed a marker off the pins"; exit 1; fi
 	@grep -E 'off the pins' $(CHECKS_BUILD)/bad/abstract_markers.log
 	@echo "check_abstract_markers.py failed the bad marker list as it should"
+
+# Hold buffers of both levels' final databases, by the cell that ends their chain
+.PHONY: hold-sinks
+hold-sinks:
+	@for db in $(TILE_DIR)/$(TILE_LAST_STAGE).odb $(ENGINE_DIR)/$(ENGINE_LAST_STAGE).odb; do \
+	  line=$$(DB=$$db $(PNR_RUN) flow/hold_sinks.tcl 2>&1 | grep '^hold buffers') || { echo "no count for $$db"; exit 1; }; \
+	  echo "$$db: $$line"; done

@@ -44,6 +44,41 @@ proc swap_scan_flops {enable_port} {
     return [llength $flops]
 }
 
+# Flops behind one clock gate stay together in a chain, at the mean place of their
+# members in the given order. Neighbours on different gates would see the gates' skew
+# on their shift paths, and hold repair paid for it with a buffer chain on most such
+# links. Each entry of the order starts with the flop's instance.
+proc keep_gate_groups {order} {
+    set units {}
+    set groups [dict create]
+    set index 0
+    foreach entry $order {
+        set net [[[lindex $entry 0] findITerm CLK] getNet]
+        if {$net ne "NULL" && [gated_clock_net $net]} {
+            dict lappend groups [$net getName] [list $index $entry]
+        } else {
+            lappend units [list $index [list $entry]]
+        }
+        incr index
+    }
+    dict for {name members} $groups {
+        set position [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
+        lappend units [list $position [lmap member $members { lindex $member 1 }]]
+    }
+    set ordered {}
+    foreach unit [lsort -real -index 0 $units] { lappend ordered {*}[lindex $unit 1] }
+    if {[llength $ordered] != [llength $order]} { error "chain order lost flops" }
+    puts "scan order: [llength $order] flops, [dict size $groups] clock gate groups kept together"
+    return $ordered
+}
+
+proc gated_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 # Serpentine order in horizontal bands, starting at the band nearest the scan input
 # and using an even number of bands, so that the chain ends on the side where it began.
 proc stitch_scan_chain {in_port out_port {band_height 10.0}} {
@@ -81,6 +116,7 @@ proc stitch_scan_chain {in_port out_port {band_height 10.0}} {
         lappend ordered {*}[lsort -real -index 1 $direction [dict get $members $row]]
     }
     if {[llength $ordered] != [llength $flops]} { error "chain order lost flops" }
+    set ordered [keep_gate_groups $ordered]
 
     set previous [port_net $block $in_port]
     set count 0

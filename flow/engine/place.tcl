@@ -37,7 +37,7 @@ proc stitch_domain {clock in_port out_port} {
         lappend going_up {*}[lrange $members 0 [expr {$half - 1}]]
         set coming_down [concat [lreverse [lrange $members $half end]] $coming_down]
     }
-    set ordered [concat $going_up $coming_down]
+    set ordered [keep_gate_groups [concat $going_up $coming_down]]
 
     set previous [port_net $block $in_port]
     set count 0

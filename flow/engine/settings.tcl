@@ -44,16 +44,19 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 30
 # the hit and track port registers must lie within this of the mean arrival (ps)
 set port_register_skew 30
-# Each memory's clock gate hangs on a buffer two levels above the leaves, so the memories
-# are clocked up to 14 ps ahead of the flops' mean at the slow corner. At one level the
-# 50 ps hold of their inputs took a thousand write data pins two to six hold buffers each.
+# Each memory's clock gate hangs on a buffer some levels above the leaves. The 50 ps
+# hold of the memories' inputs makes a late memory clock expensive: with ungated
+# memories at one level, a thousand write data pins took two to six hold buffers each.
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
 # The memories' clock gates come from the RTL as ICGx1 in RVT, which took 178 ps at the
 # slow corner to drive an SRAM's clock pin and clocked the SRAMs 140 ps after the flops
 # (3,869 hold buffers behind the tree against 1,530 in release 1.0). They are sized up
 # when they are hung on the tree.
 set memory_clock_gate ICGx8DC_ASAP7_75t_SL
-set memory_clock_levels {fakeram_256x128 2 fakeram_256x64 2}
+# With the gate and its buffer two levels above the leaves, the memories were clocked
+# up to 45 ps after the flops' mean at the slow corner; three levels put them within
+# -11 and +6 ps.
+set memory_clock_levels {fakeram_256x128 3 fakeram_256x64 3}
 set rst_buffer BUFx12f_ASAP7_75t_SL
 set port_buffer BUFx4_ASAP7_75t_SL
 set tap_cell TAPCELL_ASAP7_75t_R
