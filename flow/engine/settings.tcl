@@ -53,10 +53,10 @@ set memory_clock_buffer BUFx12_ASAP7_75t_SL
 # (3,869 hold buffers behind the tree against 1,530 in release 1.0). They are sized up
 # when they are hung on the tree.
 set memory_clock_gate ICGx8DC_ASAP7_75t_SL
-# With the gate and its buffer two levels above the leaves, the memories were clocked
-# up to 45 ps after the flops' mean at the slow corner; three levels put them within
-# -11 and +6 ps.
-set memory_clock_levels {fakeram_256x128 3 fakeram_256x64 3}
+# Two levels above the leaves put the memory gates within -8 and +14 ps of the free
+# registers' mean at the slow corner. Three levels clocked the memories up to 38 ps
+# early, which cost 30 ps of setup in flat timing.
+set memory_clock_levels {fakeram_256x128 2 fakeram_256x64 2}
 set rst_buffer BUFx12f_ASAP7_75t_SL
 set port_buffer BUFx4_ASAP7_75t_SL
 set tap_cell TAPCELL_ASAP7_75t_R
