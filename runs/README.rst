@@ -198,6 +198,26 @@ engine-survivors-1  am_engine      mutants     -       -        -       -       
 ci-7                both levels    CI          -       -        -       -         -                        clean clone at 4803d76 (extra benches),
                                                                                                            empty HOME: pass in 35 m 4 s,
                                                                                                            ``ci/ci_7.txt``
+cts-trial-1         am_engine      clock tree  +1.0    0        +5.7    -         -      -                 `hold_buffers.rst`_: memory gates three
+                                                                                                           levels up, from the release placement:
+                                                                                                           -11 to +6 ps, 4,834 hold buffers (5,761)
+tile-flow-9         am_tile        ECO         +23.4   0        +14.1   -         0      58.9% util.       `hold_buffers.rst`_: scan chains keep each
+                                                                                                           gate's flops together, at 8244603: 1,850
+                                                                                                           hold buffers (2,925)
+route-engine-8      am_engine      ECO         +0.6    0        +12.6   -         0      -                 `hold_buffers.rst`_: with tile-flow-9,
+                                                                                                           memory gates three levels up: 38 ps
+                                                                                                           early, flat setup +11.0 ps; not kept
+route-engine-9      am_engine      ECO         +16.1   0        +12.4   -         0      -                 `hold_buffers.rst`_: memory gates two
+                                                                                                           levels up, at 0736ecf: 10,277 hold
+                                                                                                           buffers (15,812)
+flat-9              both levels    flat        +41.4   0        +12.4   -         -      -                 route-engine-9 with tile-flow-9: tiles
+                                                                                                           -24.2 to -10.9 ps (slow), ``flat_timing.txt``
+tile-signoff-6      am_tile        sign-off    +30.1   0        +12.4   -         0      -                 whole run on tile-flow-9: SIGNOFF PASS,
+                                                                                                           29 passed, ir 0.26%, 33.0 mW
+engine-signoff-8    am_engine      sign-off    +38.5   0        +12.0   -         open   -                 whole run on route-engine-9: SIGNOFF
+                                                                                                           FAIL on record (figures of release 1.1),
+                                                                                                           drc tool: row open (2,465 M4.W.3);
+                                                                                                           ir 1.01%/1.10%, 307.7 mW
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
@@ -208,4 +228,5 @@ ci-7                both levels    CI          -       -        -       -       
 .. _release.rst: release.rst
 .. _resize.rst: resize.rst
 .. _survivors.rst: survivors.rst
+.. _hold_buffers.rst: hold_buffers.rst
 .. _clock_gating.rst: clock_gating.rst
