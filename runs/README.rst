@@ -218,6 +218,9 @@ engine-signoff-8    am_engine      sign-off    +38.5   0        +12.0   -       
                                                                                                            FAIL on record (figures of release 1.1),
                                                                                                            drc tool: row open (2,465 M4.W.3);
                                                                                                            ir 1.01%/1.10%, 307.7 mW
+engine-signoff-9    am_engine      sign-off    +38.5   0        +12.0   -         open                     engine-signoff-8 again with --record:
+                                                                                                           SIGNOFF OPEN on the drc tool: row
+                                                                                                           alone, figures recorded
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst

@@ -70,9 +70,9 @@ Figure                      Release 1.1                Now
 Tile sign-off               tile-release-3: PASS,      tile-signoff-6: PASS,
                             +35.8 / +12.0 ps           +30.1 / +12.4 ps
 Tile drop, power            0.19%, 33.1 mW             0.26%, 33.0 mW
-Top sign-off                engine-release-2:          engine-signoff-8: +38.5
-                            +17.2 / +12.7 ps, drc      / +12.0 ps, drc tool: row
-                            tool: row                  and record
+Top sign-off                engine-release-2:          engine-signoff-9: +38.5
+                            +17.2 / +12.7 ps, drc      / +12.0 ps, OPEN on the
+                            tool: row                  drc tool: row
 Top drop, power             0.83% / 0.99%, 307.4 mW    1.01% / 1.10%, 307.7 mW
 Top cell area               10,484 um2                 10,130 um2
 Flat timing                 +17.4 / +12.1 ps (flat-8)  +41.4 / +12.4 ps (flat-9)
@@ -86,6 +86,9 @@ passed every group but drc, which failed on the ``tool:`` row alone (2,465 M4.W.
 markers, all on register-file supply pins per ``make abstract-markers``), and record,
 which compares the figures with ``runs/signoff.csv``. Those still held release 1.1's,
 and setup slack, cell area and wire length (+2.2%) had moved beyond their tolerances.
+engine-signoff-9 ran the same layout again with ``--record``, which renewed the top's
+figures in ``runs/signoff.csv``, and ended SIGNOFF OPEN on the drc ``tool:`` row alone,
+with the same figures (``signoff/am_engine_signoff_9.txt``).
 Every other part of ``make signoff`` passed on these layouts: both final flow checks,
 the floorplan check, flat timing and clock arrival, the views and their slack check,
 scan shift, the four-state reset checks, the reset domains and the gate latches

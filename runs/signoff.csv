@@ -1,20 +1,20 @@
 name,figure,value
 am_engine,bench_fit_cycles,6
 am_engine,bench_hit_cycles,12.981
-am_engine,cell_area_um2,10484.1
+am_engine,cell_area_um2,10130.2
 am_engine,core_area_um2,368067
 am_engine,die_area_um2,368067
 am_engine,excepted_endpoints,428
 am_engine,exceptions,18
-am_engine,hold_slack_ns,0.012656
+am_engine,hold_slack_ns,0.01204
 am_engine,max_delays_ns,0.7407
 am_engine,multicycles,3
 am_engine,period_ns,0.7407
-am_engine,power_mw,307.435
-am_engine,setup_slack_ns,0.017231
-am_engine,synth_cells,44250
+am_engine,power_mw,307.686
+am_engine,setup_slack_ns,0.038543
+am_engine,synth_cells,44112
 am_engine,timed_endpoints,64044
-am_engine,wire_length_um,661368
+am_engine,wire_length_um,675884
 am_tile,bench_bitmap_updates,4
 am_tile,cell_area_um2,5579.45
 am_tile,core_area_um2,34936
