@@ -221,6 +221,9 @@ engine-signoff-8    am_engine      sign-off    +38.5   0        +12.0   -       
 engine-signoff-9    am_engine      sign-off    +38.5   0        +12.0   -         open                     engine-signoff-8 again with --record:
                                                                                                            SIGNOFF OPEN on the drc tool: row
                                                                                                            alone, figures recorded
+ci-8                both levels    CI          -       -        -       -         -                        clean clone at 915fdfb (gate-grouped
+                                                                                                           scan chains), empty HOME: pass in
+                                                                                                           30 m 17 s, ``ci/ci_8.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
