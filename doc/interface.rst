@@ -82,7 +82,7 @@ memory       Command
 0 to 5       bin table of layer 0 to 5
 6 to 9       definition memory of bank 0 to 3
 14           write: clear all ten memories to zero (done within 260 cycles; other
-             commands are not sent meanwhile)
+             commands are not sent meanwhile); a read returns zero
 15           status registers, read only, in word 0 of row 0 (dropped roads,
              saturating) and row 1 (roads sent, ``last`` words not counted,
              wrapping); other words and rows read zero
@@ -107,16 +107,21 @@ Address    Name         Access  Fields
                                 memories; reads 1 until done), reset 0
 0x000004   THRESHOLD    RW      bits 15:0 chi-square limit, reset 0xFFFF
 0x000008   STATUS       RO      bit 0 fitter idle (nothing queued, in flight or
-                                counted), bit 1 ingress idle (no event in progress)
+                                counted), bit 1 ingress idle (no event admitted and
+                                unfinished; words waiting for the other layers do
+                                not count)
 0x00000C   FIT_DROPS    RO      roads dropped by the fitter (fewer than five layers)
 0x000010   HIT_DROPS    RO      hits dropped by the hit store (capacity)
 0x000014   TAG_ERRORS   RO      words discarded or events cut by the tag check
-0x000018   TRACKS       RO      tracks sent, end-of-event words not counted
-0x00001C   EVENTS       RO      end-of-event words sent
+0x000018   TRACKS       RO      tracks sent, end-of-event words not counted,
+                                counted when the word leaves the port
+0x00001C   EVENTS       RO      end-of-event words sent, counted when the word
+                                leaves the port
 0x001000   CONSTANTS    RW      fitter constants: row in bits 11:4, word in bits 3:2
 =========  ===========  ======  ===================================================
 
-Counters are 32 bits and wrap. The tile window lies at ``apb_paddr[23]`` = 1:
+Bits not listed read as zero, and writes to them are ignored. Counters are 32 bits and
+wrap. The tile window lies at ``apb_paddr[23]`` = 1:
 
 =========  ===================================================================
 Bits       Field
@@ -139,9 +144,13 @@ returns the memory's contents at the time of the transfer.
 ``apb_pslverr`` is set, and the transfer has no effect, for a write to a memory or to
 ``THRESHOLD`` while ``CTRL.enable`` is set, a memory read while it is set, a write of
 ``CTRL`` with the clear bit while it is set, a write to a read-only register or to a
-tile's code 15, and any address not listed. Tile codes 10 to 13 are passed to the tile,
-which ignores them, under the memory rules. A read that errs returns zero. While a clear
-runs, tile and constants accesses wait for its end and register accesses do not. A tile
+tile's code 15, and any address not listed. A read of a tile's code 15 is served at any
+time. Tile codes 10 to 13 are passed to the tile, which ignores them, under the memory
+rules, and so is a read of code 14. A read that errs returns zero. While a clear runs,
+tile and constants accesses wait for its end and register accesses do not.
+``CTRL.enable`` may be set while a clear runs, or in the same write as the clear bit.
+Events that meet the clear see partly cleared memories, and each still ends with its
+end-of-event word. A tile
 or constants read that gets no answer within 1,023 cycles ends with ``apb_pslverr`` and
 zero data.
 
@@ -168,7 +177,10 @@ A configuration access while the engine runs
   Register reads are served at any time. Memory and ``THRESHOLD`` writes and memory reads
   end with ``apb_pslverr`` and change nothing. Clearing ``CTRL.enable`` stops the ingress
   from accepting new hit words; events already accepted complete and their tracks
-  leave.
+  leave. An event whose words were only partly accepted waits with ``hit_ready`` low and
+  completes after ``CTRL.enable`` is set again. Events still in flight when
+  ``THRESHOLD``, a memory row or ``CTRL.clear`` is written may see the old or the new
+  contents, and each still ends with its end-of-event word.
 
 Hits of event e+2 while half e is held
   The ingress does not start event e+2 until the fitter has released half e. The words

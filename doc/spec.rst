@@ -215,7 +215,8 @@ Ingress (bottom strip)
   2. If the six waiting words do not carry one tag, the newest tag is the one that no
      other waiting tag is newer than. Every layer whose waiting word is older loses that
      word, counted as one tag error, and the comparison repeats with the next words
-     until all six agree. Tags exactly 8,192 apart are outside the specification.
+     until all six agree. Waiting tags that do not fit within 8,192 consecutive values are
+     outside the specification.
   3. The six layers then stream their words independently until each has passed its
      word with ``last``.
 
@@ -388,7 +389,8 @@ synchronizer of its own clock, and all other registers are reset synchronously.
 ``rst_n`` resets the core: ingress, stations, tiles (through a reset pipeline of one
 register per row up the spine), hit store, merge, fitter, track output, the registers
 and the core side of the APB handshake. Tiles then clear their bitmaps for 64 cycles
-with ``bc_stop`` set. While the core is in reset ``hit_ready`` and ``track_valid`` are
+with ``bc_stop`` set. The bin tables, definition memories and constants memory keep their
+contents. While the core is in reset ``hit_ready`` and ``track_valid`` are
 low: each is its port register ANDed with the output of a reset synchronizer of its own
 (the track port's stands in the spine at y 480 to 492 um, where its wire to rst_n and
 to the port both fit in a cycle), which asserts at once, so they fall with ``rst_n`` even before the first clock
@@ -414,7 +416,7 @@ Clocks
 tile's clock pin early by the tile's own insertion delay, so registers on both sides of
 every tile boundary see the same mean arrival. Port budgets count from that mean
 arrival, so the hit and track port registers, 720 um apart, must lie within 30 ps of
-it. ``apb_pclk`` stays in the bottom strip. Clock gates, synchronizers and SRAMs are
+it. ``apb_pclk`` stays in the bottom strip. ``apb_pclk`` may stop while no APB transfer is under way. Clock gates, synchronizers and SRAMs are
 instantiated only through wrappers (``clock_gate``, ``sync_cell``, ``reset_sync``,
 ``sram_256x128``, ``sram_256x64``, ``regfile_64x64``).
 
