@@ -150,10 +150,15 @@ endef
 # server there; that is intended, because the thread counts above assume one recipe at
 # a time in each lane.
 ci:
-	$(MAKE) -j $(CI_PARTS_JOBS) --keep-going --output-sync=line --no-print-directory ci-model ci-bench ci-tile ci-engine ci-checks
+	$(MAKE) -j $(CI_PARTS_JOBS) --keep-going --output-sync=line --no-print-directory ci-model ci-config-faults ci-bench ci-tile \
+	  ci-engine ci-checks
 
 ci-model:
 	$(call ci_part,model,python3 -m pytest -q model && $(MAKE) --no-print-directory survivor-cases)
+
+# directed configuration and reset bench on the RTL, and on the RTL before its mends
+ci-config-faults:
+	$(call ci_part,config-faults,$(MAKE) --no-print-directory SIM_THREADS=$(CI_CHECK_THREADS) config-faults config-faults-fails)
 
 # bench, mutant and coverage groups of both levels
 ci-bench: ci-bench-tile ci-bench-engine
@@ -217,7 +222,7 @@ final-check-engine: $(ENGINE_DIR)/$(ENGINE_CHECK_STAGE).odb flow/common/final_ch
 	python3 flow/check_flow.py --design am_engine --log $(ENGINE_DIR)/logs/final_check.log \
 	  $(if $(filter 3_place,$(ENGINE_CHECK_STAGE)),--placed-only,--drc $(ENGINE_DIR)/reports/$(ENGINE_CHECK_STAGE)_drc.rpt)
 
-.PHONY: final-check-tile final-check-engine check-flow-fails ci ci-model ci-bench ci-bench-tile ci-bench-engine ci-tile \
+.PHONY: final-check-tile final-check-engine check-flow-fails ci ci-model ci-config-faults ci-bench ci-bench-tile ci-bench-engine ci-tile \
   ci-tile-flow ci-tile-early ci-engine ci-engine-flow ci-engine-early ci-checks ci-flat ci-equiv-tile ci-equiv-engine
 
 include flow/checks.mk
@@ -226,6 +231,7 @@ include tools/equivalence.mk
 include tools/gating_equivalence.mk
 include tools/survivors.mk
 include verif/survivor_cases.mk
+include verif/config_faults.mk
 
 # Whole sign-off: both levels built to GDS, the sign-off command on each, then the
 # project's own checks on the final layouts. Once the build has passed, every part runs
@@ -238,7 +244,7 @@ RELEASE ?=
 SIGNOFF_CHECK_VARS = THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 \
   SIM_TILE_NETLIST=$(TILE_DIR)/$(TILE_LAST_STAGE).v ENGINE_SCAN_STAGE=$(ENGINE_LAST_STAGE)
 SIGNOFF_PARTS := final-check-tile final-check-engine check-floorplan checks views views-sdc-check scan-tile scan-engine \
-  xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist reset-domains gate-latches signoff-tile \
+  xcheck-tile xcheck-tile-netlist xcheck-engine xcheck-engine-netlist reset-domains config-faults gate-latches signoff-tile \
   signoff-engine abstract-markers
 
 # $(1) level: prints the verdict of its last whole run, or nothing

@@ -31,7 +31,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Write data of the 256x128 memories. One row register drives all ten, is loaded two
 # cycles before a memory takes it, and holds until the next command (8 cycles apart at
-# least), so these pins get two cycles. An assertion in the configuration unit checks
+# least, and none while a clear runs), so these pins get two cycles. An assertion in the configuration unit checks
 # that the register never changes in the cycle before a write.
 set memory_write_data [get_pins -hierarchical {*/wd_in[*]}]
 set_multicycle_path -setup 2 -to $memory_write_data

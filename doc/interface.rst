@@ -147,7 +147,9 @@ returns the memory's contents at the time of the transfer.
 tile's code 15, and any address not listed. A read of a tile's code 15 is served at any
 time. Tile codes 10 to 13 are passed to the tile, which ignores them, under the memory
 rules, and so is a read of code 14. A read that errs returns zero. While a clear runs,
-tile and constants accesses wait for its end and register accesses do not.
+tile and constants accesses wait for its end and register accesses do not. A write to a
+tile's code 14 is a clear as well, and the next tile or constants access waits 280
+cycles after it.
 ``CTRL.enable`` may be set while a clear runs, or in the same write as the clear bit.
 Events that meet the clear see partly cleared memories, and each still ends with its
 end-of-event word. A tile

@@ -396,7 +396,11 @@ low: each is its port register ANDed with the output of a reset synchronizer of 
 to the port both fit in a cycle), which asserts at once, so they fall with ``rst_n`` even before the first clock
 edge, and an APB transfer stays pending (``apb_pready`` low) until the core has left
 reset and executed it. A request that the reset interrupted is executed again from the
-start, which repeats a write with the same value.
+start, which repeats a write with the same value. A transfer that the core had already
+executed when the reset came may end during the reset with its result, because the
+core's response registers keep their value over ``rst_n``. The staging registers of the
+tiles and of the constants memory keep their contents as well, so a row write executed
+again after a reset still writes the words staged before it.
 
 ``apb_presetn`` resets only the APB slave and its side of the handshake. A transfer in
 progress is abandoned. After the reset, the slave starts no request until the core has

@@ -3,7 +3,9 @@
 // answers from the engine registers at once or sends one command up the
 // configuration bus and waits for its read data. CTRL.clear runs as a separate
 // sequence: one clear command to every tile and a clear of the fitter's
-// constants, after which tile and constants accesses may proceed again.
+// constants, after which tile and constants accesses may proceed again. A
+// code-14 write clears tiles too, so bus commands wait out the clear timer after
+// either kind of clear.
 module config_master
   import am_pkg::*;
 (
@@ -66,6 +68,7 @@ module config_master
   logic        is_status;
   logic        access_error;
   logic        start_clear;
+  logic        tile_clear;
 
   logic [3:0]  command_gap;
   logic [9:0]  read_timer;
@@ -120,7 +123,8 @@ module config_master
   assign start_clear = register_write && (register_index == 3'd0) && access_wdata[1] && !clear_active;
 
   // command to the bus
-  assign access_issue = (command_gap == 4'd0) && (state == COMMAND) && !clear_active;
+  assign access_issue = (command_gap == 4'd0) && (state == COMMAND) && !clear_active && clear_timer == 9'd0;
+  assign tile_clear = access_issue && access_write && is_tile && access_address[13:10] == CFG_MEM_CLEAR;
   assign issue = access_issue || ((command_gap == 4'd0) && clear_pending);
   assign command_valid = issue;
   assign command_clear = (command_gap == 4'd0) && clear_pending;
@@ -219,11 +223,12 @@ module config_master
     access_wdata <= request_wdata;
   end
 
-  // response, held while the acknowledge is up
+  // Response, held while the acknowledge is up. It has no reset: a core reset
+  // drops the acknowledge at once, and the APB side may still take the response
+  // in the next two apb_pclk edges.
   clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (!reset_n
-              || state == DECODE
+    .enable     (state == DECODE
               || state == COMMAND
               || (state == WAIT_READ && (read_valid || read_timer == 10'd0))),
     .test_enable(scan_en),
@@ -231,29 +236,24 @@ module config_master
   );
 
   always_ff @(posedge response_clk) begin
-    if (!reset_n) begin
-      response_rdata <= '0;
-      response_error <= 1'b0;
-    end else begin
-      case (state)
-        DECODE: begin
-          response_error <= access_error;
-          response_rdata <= (access_error || access_write) ? 32'd0 : register_rdata;
+    case (state)
+      DECODE: begin
+        response_error <= access_error;
+        response_rdata <= (access_error || access_write) ? 32'd0 : register_rdata;
+      end
+      COMMAND: begin
+        response_rdata <= '0;
+      end
+      WAIT_READ: begin
+        if (read_valid) begin
+          response_rdata <= read_data;
+        end else if (read_timer == 10'd0) begin
+          response_error <= 1'b1;
         end
-        COMMAND: begin
-          response_rdata <= '0;
-        end
-        WAIT_READ: begin
-          if (read_valid) begin
-            response_rdata <= read_data;
-          end else if (read_timer == 10'd0) begin
-            response_error <= 1'b1;
-          end
-        end
-        default: begin
-        end
-      endcase
-    end
+      end
+      default: begin
+      end
+    endcase
   end
 
   // read time-out and command spacing
@@ -275,10 +275,10 @@ module config_master
     end
   end
 
-  // clear timer, loaded on a reset, the clear command or a count
+  // clear timer, loaded on a reset, a clear command to the tiles or a count
   clock_gate u_clear_timer_gate (
     .clk        (clk),
-    .enable     (!reset_n || command_clear || clear_timer != 9'd0),
+    .enable     (!reset_n || command_clear || tile_clear || clear_timer != 9'd0),
     .test_enable(scan_en),
     .gated_clk  (clear_timer_clk)
   );
@@ -286,7 +286,7 @@ module config_master
   always_ff @(posedge clear_timer_clk) begin
     if (!reset_n) begin
       clear_timer <= '0;
-    end else if (command_clear) begin
+    end else if (command_clear || tile_clear) begin
       clear_timer <= CLEAR_CYCLES;
     end else begin
       clear_timer <= clear_timer - 9'd1;

@@ -73,7 +73,8 @@ module tile_config
   assign clear_start = command_valid && command_write && command_memory == CFG_MEM_CLEAR;
   assign memory_decoded = memory_known ? 10'(1) << command_memory : '0;
 
-  // staging register, a gate per word
+  // Staging register, a gate per word. It has no reset, so that a row write
+  // executed again after a core reset still finds the words staged before it.
   logic [95:0] staging;
 
   for (genvar w = 0; w < 3; w++) begin : g_staging
@@ -81,13 +82,13 @@ module tile_config
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset || (stage_write && command_word == 2'(w))),
+      .enable      (stage_write && command_word == 2'(w)),
       .test_enable (scan_en),
       .gated_clk   (staging_clk)
     );
 
     always_ff @(posedge staging_clk) begin
-      staging[32*w +: 32] <= reset ? '0 : command_data;
+      staging[32*w +: 32] <= command_data;
     end
   end
 
@@ -156,9 +157,10 @@ module tile_config
 
   // The memories take a write one cycle after memory_write, from their own enable
   // registers. The two-cycle constraint on the data pins holds only if the row register
-  // has not changed since the cycle before. The check starts once the reset register
-  // has been set: before that, the registers hold their power-up values, and at the top
-  // the reset pipeline reaches the tile a few cycles after the reset pin.
+  // has not changed since the cycle before. That constraint belongs to the functional
+  // mode, so the check runs only from a reset with scan_en low until the next shift.
+  // Before the reset, after power-up or a shift, the registers hold arbitrary values,
+  // and at the top the reset pipeline reaches the tile a few cycles after the reset pin.
 `ifndef SYNTHESIS
   logic reset_acted;
 
@@ -167,12 +169,15 @@ module tile_config
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (reset) begin
       reset_acted <= 1'b1;
     end
   end
 
-  write_data_settled: assert property (@(posedge clk) disable iff (reset || !reset_acted) $past(memory_write) |-> $stable(memory_data))
+  write_data_settled: assert property (@(posedge clk) disable iff (reset || !reset_acted || scan_en)
+    $past(memory_write) |-> $stable(memory_data))
     else $error("tile configuration: write data changed one cycle before a memory write");
 `endif
 

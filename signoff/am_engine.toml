@@ -71,7 +71,7 @@ reason = "the four-phase APB handshake, one two-stage synchronizer in each direc
 scheme = "qualified"
 from = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_wdata",
         "u_config_master.response_rdata", "u_config_master.response_error"]
-reason = "transfer fields held while the request is up, response held while the acknowledge is up"
+reason = "transfer fields held while the request is up, response held while the acknowledge is up; the response registers have no reset, so they also hold after a core reset drops the acknowledge, for the at least three apb_pclk periods of rst_n in which the APB side sees it fall"
 
 [[crossing]]
 scheme = "reset"
