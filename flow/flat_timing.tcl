@@ -70,6 +70,15 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == 
 if {![llength $tile_write_data]} { error "no write data pin of a tile memory found" }
 set_multicycle_path -setup 2 -to $tile_write_data
 set_multicycle_path -hold 1 -to $tile_write_data
+
+# The tile's register files have a typical view only, so every copy carries twice the
+# cells' derate on them, as the tile's constraints give it. The engine's constraints
+# name only its own memories.
+set register_files [get_lib_cells -quiet */fakeregfile_64x64]
+if {![llength $register_files]} { error "no register file in the libraries" }
+if {![llength [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64"]]} { error "no register file in the netlist" }
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late 1.10 -cell_delay $register_files
 if {$propagated} { set_propagated_clock [all_clocks] }
 
 set stream [open $report w]
@@ -79,6 +88,7 @@ puts $stream "engine netlist: $::env(ENGINE_NETLIST)"
 puts $stream "engine parasitics: $::env(ENGINE_SPEF) ($::env(FLAT_PARASITICS_NOTE))"
 puts $stream "tile netlist: $::env(TILE_NETLIST)"
 puts $stream "tile parasitics: $::env(TILE_SPEF), read under [join $tiles {, }]"
+puts $stream "memory derate: 0.90 early, 1.10 late on fakeram_256x64 and fakeram_256x128 (engine constraints) and fakeregfile_64x64 (tile copies)"
 puts $stream "clocks: [expr {$propagated ? {propagated through both levels' trees} : {ideal (the engine has no clock tree yet)}}]"
 puts $stream "tile clock inputs cut while the constraints were read: [join [lmap pin $tile_clock_inputs { get_full_name $pin }] {, }]"
 close $stream
