@@ -68,20 +68,55 @@ proc buffer_bare_input_ports {buffer_cell} {
     return [llength $bare]
 }
 
+# Sign-off bounds the slew at registers' clock pins to 60 ps at the typical corner,
+# which the flow does not time. At the slow corner these slews run about 1.5 times as
+# long (91.7 ps against 61.5 at the worst leaf of route-engine-10), so a clock buffer
+# whose sinks see more than 85 ps there is given the next larger size.
+set clock_sink_slew 85
+set clock_buffer_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+proc slow_clock_drivers {} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew eq "" || $slew <= $::clock_sink_slew} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} { error "no single driver of clock pin [get_full_name $pin]" }
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+    }
+    return $drivers
+}
+proc upsize_clock_drivers {drivers} {
+    dict for {name master} $drivers {
+        set size [lsearch -exact $::clock_buffer_sizes $master]
+        if {$size < 0 || $size == [llength $::clock_buffer_sizes] - 1} {
+            puts "WARNING: clock driver $name ($master) has sinks over $::clock_sink_slew ps and no larger size"
+            continue
+        }
+        set larger [lindex $::clock_buffer_sizes [expr {$size + 1}]]
+        replace_cell [get_cells $name] [get_lib_cells */$larger]
+        puts "clock driver $name: $master to $larger"
+    }
+}
+
 set spef $results/6_eco.spef
 extract_corners $spef
 lassign [report_slack "5_route extracted"] setup hold
+set slow_clocks [slow_clock_drivers]
+puts "clock drivers with sinks over $clock_sink_slew ps at the slow corner: [dict size $slow_clocks]"
 
 # Without a round the wires stay as routed, and so does the router's report.
 file copy -force $results/reports/5_route_drc.rpt $results/reports/6_eco_drc.rpt
 set round 0
 set bare [bare_input_ports]
-while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_margin || ($round == 0 && [llength $bare]))} {
+while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_margin
+        || ($round == 0 && ([llength $bare] || [dict size $slow_clocks])))} {
     incr round
 
     remove_fillers
     set before [net_signatures]
     global_route -start_incremental
+    if {$round == 1} { upsize_clock_drivers $slow_clocks }
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -120,6 +155,8 @@ while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_
 check_placement -verbose
 set bare [bare_input_ports]
 if {[llength $bare]} { error "input ports without a buffer: $bare" }
+set slow_clocks [slow_clock_drivers]
+puts "clock drivers with sinks over $clock_sink_slew ps at the slow corner after the ECO: [dict size $slow_clocks]"
 save_stage 6_eco
 
 # Parasitics for each corner, under the names that each corner's timing reads, as
