@@ -681,6 +681,7 @@ module am_engine
 
   engine_checks u_checks (
     .clk           (clk),
+    .scan_en       (scan_en),
     .pin_reset_n   (rst_n),
     .reset_n       (bottom_reset_n),
     .ingress_lane  (ingress_lane),

@@ -3,6 +3,7 @@ module engine_checks
   import am_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         pin_reset_n,
   input  logic         reset_n,
 
@@ -20,10 +21,28 @@ module engine_checks
 );
 
   logic checking;
+  logic reset_acted;
 
   // The synchronized reset is only defined once the pin has been low, so the
-  // checks also wait for the pin.
-  assign checking = reset_n && pin_reset_n;
+  // checks also wait for the pin. They run from a reset with scan_en low until the
+  // next shift, since a shift leaves the registers with arbitrary values.
+`ifndef SYNTHESIS
+  initial begin
+    reset_acted = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!reset_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+`else
+  assign reset_acted = 1'b1;
+`endif
+
+  assign checking = reset_n && pin_reset_n && reset_acted && !scan_en;
 
   // Tiles 0 to 3 take the S1 register and tiles 4 to 7 the S2 register. The
   // tile's own input register adds one more cycle.

@@ -73,11 +73,29 @@ module fitter_fifo #(
   assign empty = count == '0;
   assign full = count == COUNT_BITS'(DEPTH);
 
+  // The checks run from a reset with scan_en low until the next shift, since a shift
+  // leaves the registers with arbitrary values until the next reset.
+`ifndef SYNTHESIS
+  logic reset_acted;
+
+  initial begin
+    reset_acted = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_acted && !scan_en) begin
       assert (!(push && full)) else $error("push into a full queue");
       assert (!(pop && empty)) else $error("pop from an empty queue");
     end
   end
+`endif
 
 endmodule

@@ -342,12 +342,29 @@ module hit_store_layer
   end
 
   // The second step reads lookup_row_1 a cycle after the directory, so a new lookup
-  // must not follow within two cycles. The fitter keeps one lookup outstanding.
+  // must not follow within two cycles. The fitter keeps one lookup outstanding. The
+  // check runs from a reset with scan_en low until the next shift.
+`ifndef SYNTHESIS
+  logic reset_acted;
+
+  initial begin
+    reset_acted = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!reset_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_acted && !scan_en) begin
       assert (!(lookup_valid && lookup_stage[1])) else $error("lookup during the row-valid pick");
     end
   end
+`endif
 
   // lookup stage 1
   clock_gate u_lookup_first_gate (
