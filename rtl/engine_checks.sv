@@ -26,11 +26,6 @@ module engine_checks
   // The synchronized reset is only defined once the pin has been low, so the
   // checks also wait for the pin. They run from a reset with scan_en low until the
   // next shift, since a shift leaves the registers with arbitrary values.
-`ifndef SYNTHESIS
-  initial begin
-    reset_acted = 1'b0;
-  end
-
   always_ff @(posedge clk) begin
     if (scan_en) begin
       reset_acted <= 1'b0;
@@ -38,9 +33,6 @@ module engine_checks
       reset_acted <= 1'b1;
     end
   end
-`else
-  assign reset_acted = 1'b1;
-`endif
 
   assign checking = reset_n && pin_reset_n && reset_acted && !scan_en;
 
