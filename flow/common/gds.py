@@ -36,7 +36,11 @@ def main():
     if empty:
         print("gds.py: cells without shapes:", " ".join(empty))
 
-    layout.write(arguments.output)
+    # Without time stamps the stream depends on its inputs alone, so that a layout
+    # written again matches the one that sign-off judged.
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.output, save_options)
     print(f"gds.py: wrote {arguments.output} ({layout.cells()} cells)")
 
 
