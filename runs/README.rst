@@ -224,6 +224,43 @@ engine-signoff-9    am_engine      sign-off    +38.5   0        +12.0   -       
 ci-8                both levels    CI          -       -        -       -         -                        clean clone at 915fdfb (gate-grouped
                                                                                                            scan chains), empty HOME: pass in
                                                                                                            30 m 17 s, ``ci/ci_8.txt``
+config-faults-1     am_engine      RTL bench   -       -        -       -         -      -                 `config_faults.rst`_: four faults, 03cc6db:
+                                                                                                           all four tests pass; on 7f0ccc1 all four
+                                                                                                           fail (make config-faults-fails)
+tile-flow-10        am_tile        ECO         +25.2   0        +13.2   -         0      59.1% util.       `config_faults.rst`_: sources at 03cc6db;
+                                                                                                           2,318 hold buffers
+route-engine-10     am_engine      ECO         +0.1    0        +12.4   -         0      -                 `config_faults.rst`_: with tile-flow-10,
+                                                                                                           sources at 03cc6db
+flat-10             both levels    flat        +3.3    0        +12.4   -         -      -                 route-engine-10 with tile-flow-10, register
+                                                                                                           files at 10% (2977541): worst path the
+                                                                                                           top's track_ready input
+engine-signoff-10   am_engine      sign-off    -       -        -       -         -      -                 whole run on route-engine-10: clocks failed
+                                                                                                           (7 clock pins at up to 60.7 ps, limit 60,
+                                                                                                           typical corner); stopped in drc
+tile-signoff-7      am_tile        sign-off    +25.9   0        +13.2   -         0      -                 whole run on tile-flow-10 with --record:
+                                                                                                           SIGNOFF PASS, ir 0.22%, 33.0 mW
+route-engine-11     am_engine      ECO         +0.6    0        +12.4   -         0      -                 route-engine-10's ECO again with the clock
+                                                                                                           driver step (f143214): one leaf BUFx8 to
+                                                                                                           BUFx12; 14,851 hold buffers
+flat-11             both levels    flat        +3.7    0        +12.4   -         -      -                 route-engine-11 with tile-flow-10: tiles
+                                                                                                           -15.1 to -2.7 ps (slow), worst pair 26.5 ps,
+                                                                                                           ``flat_timing.txt``
+engine-signoff-11   am_engine      sign-off    -       -        -       -         -      -                 whole run on route-engine-11 at e0c848e:
+                                                                                                           clocks passed, design failed
+                                                                                                           (rtl/tool_switches on engine_checks);
+                                                                                                           stopped in drc
+engine-signoff-12   am_engine      sign-off    +3.1    0        +12.0   -         open   -                 whole run on route-engine-11 at 4ced5dd:
+                                                                                                           SIGNOFF FAIL on levels (the tile's GDS
+                                                                                                           streamed again after tile-signoff-7, with
+                                                                                                           a new time stamp), so no tile power;
+                                                                                                           drc tool: row (2,645 M4.W.3)
+tile-signoff-8      am_tile        sign-off    +25.9   0        +13.2   -         0      -                 tile-signoff-7 again on the GDS without
+                                                                                                           time stamps (3df0fdf): SIGNOFF PASS
+engine-signoff-13   am_engine      sign-off    +3.1    0        +12.0   -         open   -                 whole run on route-engine-11 with
+                                                                                                           tile-signoff-8, --record, at 3df0fdf:
+                                                                                                           SIGNOFF OPEN on the drc tool: row alone
+                                                                                                           (2,645 M4.W.3, all on register-file pins);
+                                                                                                           ir 0.91%/1.12%, 307.1 mW
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
@@ -236,3 +273,4 @@ ci-8                both levels    CI          -       -        -       -       
 .. _survivors.rst: survivors.rst
 .. _hold_buffers.rst: hold_buffers.rst
 .. _clock_gating.rst: clock_gating.rst
+.. _config_faults.rst: config_faults.rst
