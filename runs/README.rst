@@ -261,6 +261,9 @@ engine-signoff-13   am_engine      sign-off    +3.1    0        +12.0   -       
                                                                                                            SIGNOFF OPEN on the drc tool: row alone
                                                                                                            (2,645 M4.W.3, all on register-file pins);
                                                                                                            ir 0.91%/1.12%, 307.1 mW
+ci-9                both levels    CI          -       -        -       -         -      -                 clean clone at 7432b54 (configuration
+                                                                                                           mends, new layouts), empty HOME: pass in
+                                                                                                           28 m 1 s, ``ci/ci_9.txt``
 ==================  =============  ==========  ======  =======  ======  ========  =====  ================  =======================================
 
 .. _first_layout.rst: first_layout.rst
