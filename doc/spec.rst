@@ -384,7 +384,8 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each passes through a reset
-synchronizer of its own clock, and all other registers are reset synchronously.
+synchronizer of its own clock, and the other registers that a reset clears are reset
+synchronously.
 
 ``rst_n`` resets the core: ingress, stations, tiles (through a reset pipeline of one
 register per row up the spine), hit store, merge, fitter, track output, the registers
@@ -449,7 +450,7 @@ free clock when
 Every gate's test enable is ``scan_en``, so that all gates are open in shift mode.
 
 The modes are ``func`` and ``shift`` (scan shift, every clock at 10 ns, ``scan_en`` at
-1). Every register but the synchronizers' is a scan flop with a synchronous reset.
+1). Every register but the synchronizers' is a scan flop.
 Chains stay inside one clock domain. Each tile stitches one chain; at the top, chain k
 (0 to 7) is tile k's, chain 8 holds the top's ``clk`` registers and chain 9 its
 ``apb_pclk`` registers.
